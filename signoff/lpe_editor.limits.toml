@@ -1,0 +1,26 @@
+# editor partition; limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"

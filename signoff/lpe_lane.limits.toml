@@ -1,0 +1,27 @@
+# lane partition, placed four times; limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram_256x64 = 4.0, fakeram_256x128 = 7.0 }
