@@ -3,6 +3,7 @@ module lpe_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -18,10 +19,16 @@ module lpe_skid_buffer #(
   logic             in_fire;
   logic             out_fire;
   logic             skid_next;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_clk;
+  logic             skid_clk;
 
   assign in_fire = in_valid & in_ready;
   assign out_fire = main_valid & out_ready;
   assign skid_next = skid_valid ? ~(out_fire | ~main_valid) : (in_fire & main_valid & ~out_ready);
+  assign main_load = (out_fire | ~main_valid) & (skid_valid | in_fire);
+  assign skid_load = in_fire & main_valid & ~out_ready & ~skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,14 +50,27 @@ module lpe_skid_buffer #(
     end
   end
 
-  // data registers have no reset
-  always_ff @(posedge clk) begin
-    if (out_fire || !main_valid) begin
-      main_data <= skid_valid ? skid_data : in_data;
-    end
-    if (in_fire && main_valid && !out_ready && !skid_valid) begin
-      skid_data <= in_data;
-    end
+  // data banks, gated by their load enables
+  lpe_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_load),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  lpe_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   assign out_valid = main_valid;

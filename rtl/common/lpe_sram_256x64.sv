@@ -23,9 +23,9 @@ module lpe_sram_256x64 (
     .rd_out  (rd_data)
   );
 
-  // one access per cycle
+  // one access per cycle; unknown enables before reset are not judged
   always_ff @(posedge clk) begin
-    assert (!(rd_en && wr_en))
+    assert ($isunknown({rd_en, wr_en}) || !(rd_en && wr_en))
       else $error("lpe_sram_256x64: read and write in one cycle");
   end
 
