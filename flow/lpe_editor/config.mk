@@ -1,0 +1,28 @@
+export DESIGN_NAME = lpe_editor
+export DESIGN_NICKNAME = lpe_editor
+export PLATFORM = asap7
+export PROJECT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# floorplan: 1330 sites by 696 rows, a row and a strap pitch clear of the pins
+export DIE_AREA = 0 0 73.98 190.08
+export CORE_AREA = 1.08 1.08 72.9 189.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/post_floorplan.tcl
+export PIN_PLACEMENT_TCL = $(PROJECT_FLOW)/lpe_editor/pins.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW)/scripts/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_FLOW)/lpe_editor/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = {scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] core_clk}
+export SCAN_SPLIT_AXIS = y

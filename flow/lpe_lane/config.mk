@@ -1,0 +1,33 @@
+export DESIGN_NAME = lpe_lane
+export DESIGN_NICKNAME = lpe_lane
+export PLATFORM = asap7
+export PROJECT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# synthesis
+export SDC_FILE ?= $(PROJECT_FLOW)/../constraints/lpe_lane/lpe_lane.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan: 3330 sites by 378 rows, a row and a strap pitch clear of the pins
+export DIE_AREA = 0 0 181.98 104.22
+export CORE_AREA = 1.08 1.08 180.9 103.14
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/post_floorplan.tcl
+export PIN_PLACEMENT_TCL = $(PROJECT_FLOW)/lpe_lane/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/lpe_lane/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(PROJECT_FLOW)/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_FLOW)/lpe_lane/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = {scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] core_clk}
+export SKIP_REPORT_METRICS = 0
