@@ -25,7 +25,7 @@ module lpe_sram_256x64 (
 
   // one access per cycle; unknown enables before reset are not judged
   always_ff @(posedge clk) begin
-    assert ($isunknown({rd_en, wr_en}) || !(rd_en && wr_en))
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1))
       else $error("lpe_sram_256x64: read and write in one cycle");
   end
 
