@@ -1,0 +1,2 @@
+tb/lpe_tb_pkg.sv
+tb/bootes_lpe_tb.sv

@@ -1,0 +1,2 @@
+tb/lpe_tb_pkg.sv
+tb/lpe_editor_tb.sv
