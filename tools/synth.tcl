@@ -29,7 +29,8 @@ foreach constraints $::env(SYNTH_SDC) {
   read_sdc -read_dir $::env(SYNTH_SDC_HELPERS) $constraints
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the stages guide the equivalence proof and leave the netlist unchanged
+synthesize -effort $::env(SYNTH_EFFORT) -stages [file dirname $out]/stages
 
 report_results
 report_estimate -path_count 2
