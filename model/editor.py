@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-from .lane import HDR_MAX_BYTES
+from .lane import HDR_MAX_BYTES, header_limit
 
 BEAT_BYTES = 32
 CHANNELS = 4
@@ -75,9 +75,9 @@ def stream_bytes(beats):
     return b"".join(beat.valid_bytes() for beat in beats)
 
 
-def frame_bytes(header, payload):
-    """Bytes of one output frame: the header (cut at HDR_MAX_BYTES) and then the payload."""
-    return header.data[: min(header.length, HDR_MAX_BYTES)] + bytes(payload)
+def frame_bytes(header, payload, limit=HDR_MAX_BYTES):
+    """Bytes of one output frame: the header (cut at the limit) and then the payload."""
+    return header.data[: min(header.length, limit)] + bytes(payload)
 
 
 def split_packets(beats):
@@ -99,8 +99,9 @@ def split_packets(beats):
 
 
 class EditorChannel:
-    def __init__(self, index):
+    def __init__(self, index, revision="base"):
         self.index = index
+        self.limit = header_limit(revision)
         self.reset()
 
     def reset(self):
@@ -118,7 +119,7 @@ class EditorChannel:
         payload = stream_bytes(stream)
         length_mismatch = len(payload) != header.packet_length
         tag_mismatch = stream[0].tag != header.tag
-        too_long = header.length > HDR_MAX_BYTES
+        too_long = header.length > self.limit
 
         self.count("frames")
         if length_mismatch:
@@ -129,12 +130,12 @@ class EditorChannel:
             self.count("header_too_long")
 
         error = header.error or length_mismatch or tag_mismatch or too_long
-        return pack_beats(frame_bytes(header, payload), error=error)
+        return pack_beats(frame_bytes(header, payload, self.limit), error=error)
 
 
 class Editor:
-    def __init__(self):
-        self.channels = [EditorChannel(i) for i in range(CHANNELS)]
+    def __init__(self, revision="base"):
+        self.channels = [EditorChannel(i, revision) for i in range(CHANNELS)]
 
     def reset(self):
         for channel in self.channels:

@@ -55,10 +55,10 @@ def injection(a=None, b=None):
 
 
 class Builder:
-    def __init__(self, name, seed):
-        self.case = Case(name)
+    def __init__(self, name, seed, revision="base"):
+        self.case = Case(name, revision=revision)
         self.rng = random.Random(seed)
-        self.probe = Block()
+        self.probe = Block(revision)
         self.sequence = [0] * PORTS
 
     # ring traffic
@@ -104,14 +104,14 @@ class Builder:
     # packets
 
     def packet(self, port, next_hop, length=None, frame_bytes=None, ttl=None, tos=None,
-               reserved=0, stream_length=None, stream_tag=None):
+               reserved=0, stream_length=None, stream_tag=None, flow_hash=None):
         sequence = self.sequence[port]
         self.sequence[port] += 1
         descriptor = Descriptor(
             next_hop=next_hop,
             ttl=self.rng.randint(2, 255) if ttl is None else ttl,
             tos=self.rng.randrange(256) if tos is None else tos,
-            flow_hash=self.rng.getrandbits(32),
+            flow_hash=self.rng.getrandbits(32) if flow_hash is None else flow_hash,
             length=0,
             tag=sequence & 0xFF,
             reserved=reserved,

@@ -12,6 +12,7 @@ from .fields import (
 
 HDR_BUS_BYTES = 46
 HDR_MAX_BYTES = 38
+HDR_MAX_BYTES_FINAL = 46
 ERROR_HDR_LEN = 18
 ETHERTYPE_VLAN = 0x8100
 ETHERTYPE_MPLS = 0x8847
@@ -38,6 +39,10 @@ COUNTER_NAMES = (
     "reserved_bits",
 )
 COUNTER_MAX = 0xFFFF
+
+REVISIONS = ("base", "final")
+ENTROPY_INDICATOR = 7
+RESERVED_LABELS = 16
 
 # error causes in the order they are checked
 CAUSE_RESERVED_BITS = "reserved_bits"
@@ -120,9 +125,23 @@ def traffic_class(dscp_tc_map, tos):
     return dscp_tc_map >> (3 * k) & 0x7
 
 
+def entropy_label(flow_hash, seed):
+    label = (flow_hash >> 12 ^ flow_hash ^ seed) & 0xFFFFF
+    if label < RESERVED_LABELS:
+        label |= 1 << 19
+    return label
+
+
+def header_limit(revision):
+    return HDR_MAX_BYTES_FINAL if revision == "final" else HDR_MAX_BYTES
+
+
 class Lane:
-    def __init__(self, index):
+    def __init__(self, index, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
         self.index = index
+        self.revision = revision
         self.next_hop = Table("next hop", REGION_NEXT_HOP, 1024, secded.NEXT_HOP_DATA_BITS, NextHopEntry)
         self.tunnel = Table("tunnel", REGION_TUNNEL, 512, secded.WIDE_DATA_BITS, TunnelEntry)
         self.adjacency = Table("adjacency", REGION_ADJACENCY, 256, secded.WIDE_DATA_BITS, AdjacencyEntry)
@@ -133,6 +152,8 @@ class Lane:
         # core reset keeps the tables
         self.dscp_tc_map = 0
         self.ecc_inject = 0
+        self.entropy_enable = 0
+        self.entropy_seed = 0
         self.counters = [0] * len(COUNTER_NAMES)
 
     def count(self, name, amount=1):
@@ -162,6 +183,16 @@ class Lane:
         return table.stored(offset), False
 
     def _register(self, write, offset, wdata):
+        if self.revision == "final" and offset == REG_CONTROL:
+            if write:
+                self.entropy_enable = wdata & 1
+                return 0, False
+            return self.entropy_enable, False
+        if self.revision == "final" and offset == REG_ENTROPY_SEED:
+            if write:
+                self.entropy_seed = wdata & 0xFFFFF
+                return 0, False
+            return self.entropy_seed, False
         if offset == REG_CONTROL or offset == REG_ENTROPY_SEED:
             return 0, False
         if offset == REG_DSCP_TC_MAP:
@@ -277,6 +308,11 @@ class Lane:
         if not adjacency.valid:
             return CAUSE_INVALID, None
 
+        # one entropy pair at most, below the innermost entry that allows it
+        pair_entry = None
+        if self.revision == "final" and self.entropy_enable:
+            pair_entry = next((entry for entry in levels if entry.entropy), None)
+
         # stack, outermost first
         labels = []
         expired = False
@@ -287,6 +323,11 @@ class Lane:
                 expired |= ttl is None
                 tc = pipe_tc if entry.tc_mode else traffic_class(self.dscp_tc_map, descriptor.tos)
                 labels.append(Label(label, tc, 0, ttl or 0))
+            if entry is pair_entry:
+                expired |= ttl is None
+                tc = entry.tc_a if entry.tc_mode else traffic_class(self.dscp_tc_map, descriptor.tos)
+                labels.append(Label(ENTROPY_INDICATOR, tc, 0, ttl or 0))
+                labels.append(Label(entropy_label(descriptor.flow_hash, self.entropy_seed), tc, 0, 0))
 
         ttl = self._ttl(next_hop.ttl_mode, next_hop.pipe_ttl, descriptor.ttl)
         expired |= ttl is None

@@ -5,7 +5,7 @@ from pathlib import Path
 
 from .editor import Beat, Editor, EditorChannel, EDITOR_COUNTER_NAMES, split_packets
 from .fields import Descriptor
-from .lane import COUNTER_NAMES, Lane
+from .lane import COUNTER_NAMES, REVISIONS, Lane
 from .ring import Ring, TopRegisters, split_frames
 
 PORTS = 4
@@ -14,9 +14,10 @@ CASES = REPOSITORY / "tests" / "cases"
 
 
 class Block:
-    def __init__(self):
-        self.lanes = [Lane(i) for i in range(PORTS)]
-        self.editor = Editor()
+    def __init__(self, revision="base"):
+        self.revision = revision
+        self.lanes = [Lane(i, revision) for i in range(PORTS)]
+        self.editor = Editor(revision)
         self.top = TopRegisters()
         self.ring = Ring(self.lanes, self.editor, self.top)
 
@@ -50,6 +51,7 @@ class Case:
     ring_after: list = field(default_factory=list)
     descriptors: list = field(default_factory=lambda: [[] for _ in range(PORTS)])
     streams: list = field(default_factory=lambda: [[] for _ in range(PORTS)])
+    revision: str = "base"
 
 
 @dataclass
@@ -62,7 +64,7 @@ class Expected:
 
 def run_case(case):
     """Expected outputs of a case: ring frames first, then every packet, then the closing ring frames."""
-    block = Block()
+    block = Block(case.revision)
     ring = [block.frame(frame) for frame in case.ring]
 
     mac = []
@@ -130,9 +132,9 @@ def read_ring(path):
     return split_frames((word >> 32 & 1, word & 0xFFFFFFFF) for word in read_hex(path))
 
 
-def read_case(name, root=CASES):
+def read_case(name, root=CASES, revision="base"):
     folder = Path(root) / name
-    case = Case(name)
+    case = Case(name, revision=revision)
     case.ring = read_ring(folder / "ring.hex")
     if (folder / "ring_after.hex").exists():
         case.ring_after = read_ring(folder / "ring_after.hex")
@@ -142,9 +144,9 @@ def read_case(name, root=CASES):
     return case
 
 
-def check_case(name, root=CASES):
+def check_case(name, root=CASES, revision="base"):
     """Rerun a committed case through the model; returns the names of files that differ."""
-    case = read_case(name, root)
+    case = read_case(name, root, revision)
     expected = run_case(case)
     folder = Path(root) / name
     differ = []
@@ -177,13 +179,13 @@ def summary(case, expected, differ):
 
 def describe_packet(case, port, k):
     """Descriptor, header and expected frame bytes of packet k of a port, as text."""
-    block = Block()
+    block = Block(case.revision)
     for frame in case.ring:
         block.frame(frame)
     descriptor = case.descriptors[port][k]
     stream = split_packets(case.streams[port])[k]
     header = block.lanes[port].peek(descriptor)
-    beats = EditorChannel(port).frame(header, stream)
+    beats = EditorChannel(port, case.revision).frame(header, stream)
     frame = b"".join(beat.valid_bytes() for beat in beats)
 
     fields = Descriptor.unpack(descriptor)
@@ -204,16 +206,17 @@ def main(argv=None):
     parser.add_argument("--summary", action="store_true", help="print counts and counters")
     parser.add_argument("--packet", nargs=2, type=int, metavar=("PORT", "K"), help="print one expected frame")
     parser.add_argument("--root", default=str(CASES))
+    parser.add_argument("--revision", choices=REVISIONS, default="base")
     args = parser.parse_args(argv)
 
     if args.packet:
         for name in args.case:
-            print(describe_packet(read_case(name, args.root), *args.packet))
+            print(describe_packet(read_case(name, args.root, args.revision), *args.packet))
         return 0
 
     failed = False
     for name in args.case:
-        case, expected, differ = check_case(name, args.root)
+        case, expected, differ = check_case(name, args.root, args.revision)
         failed |= bool(differ)
         if args.summary:
             print(summary(case, expected, differ))
