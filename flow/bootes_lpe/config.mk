@@ -1,0 +1,35 @@
+export DESIGN_NAME = bootes_lpe
+export DESIGN_NICKNAME = bootes_lpe
+export PLATFORM = asap7
+export PROJECT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# placed partitions, as hard macros with their slow-corner timing
+PARTITION_VIEWS ?= $(PROJECT_FLOW)/../build/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lpe_lane.lef $(PARTITION_VIEWS)/lpe_editor.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/lpe_lane_slow.lib $(PARTITION_VIEWS)/lpe_editor_slow.lib
+
+# floorplan: 8848 sites by 880 rows
+export DIE_AREA = 0 0 480 240
+export CORE_AREA = 1.08 1.08 478.872 238.68
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/bootes_lpe/floorplan.tcl
+export KEEPOUT = 445 0 480 35
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(PROJECT_FLOW)/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_FLOW)/bootes_lpe/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/bootes_lpe/west_band.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_FLOW)/bootes_lpe/place_repair.tcl
+export SCAN_CHAINS = {scan_in[10] scan_out[10] core_clk} {scan_in[11] scan_out[11] ring_clk}

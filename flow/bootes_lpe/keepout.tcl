@@ -1,0 +1,34 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set keepout $::env(KEEPOUT)
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] keep_x0 keep_y0 keep_x1 keep_y1
+
+# placement
+odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1
+
+# routing and vias, every layer
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer $keep_x0 $keep_y0 $keep_x1 $keep_y1
+  }
+}
+
+# Rows that reach into the keep-out end a row halo short of it. With no row there, the
+# power grid lays no rails and the tap step puts its endcaps on the new row ends.
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep_y0 || [$box yMin] >= $keep_y1 || [$box xMax] <= $keep_x0 - $halo} {
+    continue
+  }
+  set row_site [$row getSite]
+  lassign [$row getOrigin] row_x row_y
+  set sites [expr {($keep_x0 - $halo - $row_x) / [$row_site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $row_x $row_y $orient $direction $sites $spacing
+}
