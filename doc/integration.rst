@@ -23,10 +23,10 @@ Clocks
 ======
 
 core_clk (1.05 GHz, 952 ps) enters at the south edge on the axis of the
-block's centre channel, 215 um from the west edge and about the middle of the
-edge. The chip's clock tree ends at that pin and is balanced against the
-block's insertion delay as the Liberty view gives it. ring_clk (100 MHz)
-enters beside it and is asynchronous to core_clk. The chip provides no
+block's centre channel, 202.88 um from the west edge. The chip's clock tree
+ends at that pin and is balanced against the block's insertion delay as the
+Liberty view gives it. ring_clk (100 MHz) enters on the south edge under the
+editor, beside the ring ports, and is asynchronous to core_clk. The chip provides no
 phase relation between them and needs none. In scan shift both clocks run
 at 100 MHz.
 
@@ -46,8 +46,10 @@ meets a header from after it. If a neighbour on core_rst_n needs a longer
 minimum than the block, the chip holds the reset for the longer of the two.
 
 ring_rst_n belongs to the ring master's reset domain. A ring reset abandons
-the frame in flight, which returns no response, and the master must discard
-it.
+the frame in flight, which returns no response or a response cut short, and
+the master must discard it. After a core reset, software can read STATUS[0]
+of the top's registers, which the top node answers at all times, and wait
+for it to read 0 before it accesses the lanes and the editor.
 
 
 Packet buffer side
@@ -116,16 +118,16 @@ Power
 The block's top grid has M6 and M7 straps. It is fed where its M7 straps
 cross the chip's M8 straps, which are assumed to run east to west as VDD and
 VSS pairs at a 40 um pitch. That gives 6 pairs over the 240 um height, and
-each M7 strap of the block takes a via stack at each of its 6 crossings with
-an M8 strap of its own net.
+each M7 strap of the block (8.64 um pitch) takes a via stack at each of its
+6 crossings with an M8 strap of its own net.
 
 The static IR drop limit is 3% of the supply per rail, taken from those
 crossings as ideal sources. Of it, 2% is allowed in the block's top grid
 (from the M8 crossings to the partitions' power pins) and 1% inside each
 partition. The chip's drop above M8 is outside this budget and is the chip's
 own to meet. The SRAMs draw 148 mW at the slow corner over the four lanes.
-The block's full power comes from the activity of the sustained workload,
-and the runs record gives it.
+The block's full power will come from the activity of the sustained
+workload. It has not been analysed yet, and neither has the IR drop.
 
 
 Timing at the boundary

@@ -20,6 +20,10 @@ On stream and header buses byte k is ``data[8k+7:8k]``, and byte 0 is the
 first byte on the wire. Multi-byte fields of a header are sent most
 significant byte first. Widths are in bits unless bytes are named.
 
+In a simulation without delays, inputs must change away from the rising
+clock edge, because registers on gated clocks would otherwise see them move
+at the edge. The testbenches drive every input 0.1 ns after the edge.
+
 
 Ports
 =====
@@ -226,7 +230,7 @@ to its ring_clk chain. The other bits are listed under the partitions.
 Lane ports
 ----------
 
-``lpe_lane`` has the parameters NUM_CONTEXTS (8) and HDR_MAX_BYTES (38 in
+``lpe_lane`` has the parameters NUM_CONTEXTS (12) and HDR_MAX_BYTES (38 in
 base, 46 in final). Edges are given for a lane placed R0, whose south edge
 faces the spine. All ports are on core_clk.
 
@@ -684,9 +688,12 @@ Streams
 A packet on pb<i> and a frame on mac<i> are each one run of beats from a sop
 beat to an eop beat, and a one-beat packet has both set. Every beat but the
 eop beat carries 32 bytes. On the eop beat, empty gives the number of unused
-bytes, which are bytes 32 - empty to 31. pb<i>_tag is valid on the sop beat
-only, and mac<i>_error on the eop beat only. Unused bytes of a mac<i> eop
-beat are undefined.
+bytes, which are bytes 32 - empty to 31. The block reads pb<i>_tag on the
+sop beat only, and the testbenches repeat the tag on every beat of a packet.
+mac<i>_error is valid on the eop beat only, and the unused bytes of a mac<i>
+eop beat are 0. How the editor treats beats outside a packet, a sop beat
+inside one and a late stream is stated in the specification (section
+"Editor").
 
 The frame on mac<i> is the header's hdr_len bytes (at most HDR_MAX_BYTES)
 followed by the packet's payload bytes, packed 32 to a beat. A 26-byte header
@@ -710,13 +717,18 @@ core_clk. They are driven by the core halves of the ring nodes in the top.
 
 cfg_ack is 0 in reset, and cfg_rdata is not used on a write. One access
 moves one whole table entry or register (128-bit data at the lane, 32-bit at
-the editor), so no entry is ever partly written. A table write takes effect
-at the clock edge at which cfg_ack rises, and a partition that enters reset
-before that edge makes no write. cfg_req stays high until cfg_ack rises, also
-across a ring reset, after which the core half drops the answer.
+the editor), so no entry is ever partly written. A register access raises
+cfg_ack at the first clock edge at which cfg_req is sampled high. A lane
+table access waits for a free slot of its table (at most 2 cycles). A table
+write takes effect at the edge that ends its slot, at which cfg_ack rises,
+so cfg_ack is high in the cycle after the slot. A table read has cfg_ack
+high 3 cycles after its slot. A partition that enters reset before the edge
+that ends the slot makes no write. cfg_req stays high until cfg_ack rises, also across a
+ring reset, after which the core half drops the answer.
 
 An access that answers cfg_error = 1 changes nothing and returns read data
-0.
+0. Write data bits above a register's width are ignored, and bits above its
+width read as 0.
 
 
 Register maps
@@ -851,13 +863,17 @@ define.
      - packets with non-zero reserved descriptor bits
 
 The counters stop at 0xFFFF. A core reset clears every lane register and
-counter, and a ring reset clears none of them.
+counter, and a ring reset clears none of them. In base a write to CONTROL or
+ENTROPY_SEED is accepted without error and has no effect.
 
-ECC_INJECT acts on the next table write that the lane carries out, in any
-table. The written codeword is the encoded entry with bit A inverted if
-enable A is set and bit B inverted if enable B is set, so equal positions
-with both enables cancel. A position beyond the codeword (64 and above for
-the next-hop table) inverts nothing. The register reads 0 after that write.
+ECC_INJECT is consumed by the next table write with an index in range, in
+any table. The register clears when that write starts, and it stays armed
+through writes to other registers and through table writes that answer
+cfg_error. The
+written codeword is the encoded entry with bit A inverted if enable A is set
+and bit B inverted if enable B is set, so equal positions with both enables
+cancel. A position beyond the codeword (64 and above for the next-hop table)
+inverts nothing. Reads of a table never count as corrected words.
 
 The lane answers cfg_error = 1 for a region of 4 or more, an index out of
 range, an address in region 0 that the table does not list, and a write to a
@@ -937,11 +953,14 @@ cleared by the ring reset, not by the core reset.
      - [0]
      - read only
      - none
-     - 1 while the core side takes no register accesses (during a core
-       reset and the cycles around it)
+     - 1 while the core halves answer lane and editor accesses with error
+       status (during a core reset and some cycles after it)
 
-A ring reset clears SCRATCH, and a core reset leaves it. A write to ID or
-STATUS, or an access to any other address, is answered with error status.
+A ring reset clears SCRATCH, and a core reset leaves it. The top node
+answers during a core reset, so STATUS[0] can be read as 1 then. The edges
+at which it changes are given in the specification (section "Resets"). A
+write to ID or STATUS, or an access to any other address, is answered with
+error status.
 
 
 Register ring
@@ -1003,34 +1022,47 @@ Serving
 
 A node serves a frame in two cases: the op is read or write, the node field
 names it and the response bit is 0, or the op is broadcast and the lane
-mask selects it, whatever the response bit. Every other frame passes the
-node one ring_clk cycle later, word by word. A frame that no node serves
-(op 3, node 6 or 7, a broadcast with mask 0, a request with response 1)
-reaches ring_out unchanged.
+mask selects it, whatever the response bit. The editor and top nodes never
+serve a broadcast. Every other frame passes the node one ring_clk cycle
+later, word by word. A frame that no node serves (op 3, node 6 or 7, a
+broadcast with mask 0, a request with response 1) reaches ring_out unchanged,
+with its response bit still 0.
 
-A node that serves a frame buffers all of it (2 words for a read, 2 + count
-for a write, at most 6) and makes one access to its partition. The data
-words of a write form cfg_wdata, zero-extended. A read returns the first
-count words of cfg_rdata. The node then sends the frame on, on consecutive
-cycles, with the response bit set and the error bit ORed with its own
-status. The status is an error when:
+A node that serves a frame collects its words (2 for a read, 2 + count for a
+write, with count taken as 4 where it is larger) and makes one access to its
+partition. The data words of a write form cfg_wdata, zero-extended. A read
+returns the first count words of cfg_rdata. The node then sends the frame
+on, on consecutive cycles, with the response bit set and the error bit ORed
+with its own status. A read response has 2 + min(count, 4) words, and a write
+response is the collected frame. The status is an error when:
 
 * the node's partition is in a core reset (lanes and editor only),
 * the partition answers cfg_error (undefined address, read-only register,
   index out of range),
-* count is 0, above 4, or smaller than the access needs (1 word for a
-  register, 2 for a next-hop entry, 4 for a tunnel or adjacency entry).
+* count is 0, above 4, or smaller than the access needs (2 words for a
+  next-hop entry, 4 for a tunnel or adjacency entry, 1 for any other
+  access).
 
-An access with error status writes nothing, and the data words of its read
-response are 0. Data words beyond those that an access needs are ignored in a
-write and returned as 0 in a read. A broadcast is served by each lane node in
-the mask in turn, each writing its own lane, and leaves ring_out with the
-error bits of all of them ORed.
+A count error makes no access. A read answered with error status returns
+zero data words. Data words beyond those that an access needs are ignored in
+a write and returned as 0 in a read. An error status on a write means that
+the write was made whole or not at all, and the response does not tell
+which. That happens when a core reset reaches the partition while the access
+is under way. A read or write with good status was made. A broadcast is
+served by each lane node in the mask in turn, each writing its own lane with
+its own ECC_INJECT, so a broadcast table write can be stored differently in
+each lane. The first lane served sets the response bit, and the error bits of
+all of them are ORed. A broadcast to a register address writes that register
+in each lane of the mask.
 
-A node serves one frame at a time, from its start word until the last word
-of its response has left. Words that reach a node while it serves a frame
-are dropped. After a ring reset a node ignores words until the next start
-word.
+A node takes only words that belong to a frame. After a ring reset, and
+after it has sent a response, a node drops every word until the next start
+word. A node that forwards a frame also forwards the words that follow it up
+to the next start word. A start word that arrives while a node is still
+collecting a frame abandons the shorter frame, which then makes no access and
+has no response, and the node handles the new frame as any other. From its last collected
+word until the last word of its response has left, a node serves that frame
+and drops every word that reaches it.
 
 Master rules
 ------------
@@ -1040,9 +1072,10 @@ Master rules
 * A frame has at most 6 words.
 * The master sends the next start only after the previous frame's response,
   or the frame itself if no node serves it, has left ring_out.
-* After a ring reset the master starts its first frame no earlier than the
-  specification's reset lengths allow, and treats a frame that was in
-  flight during the reset as lost.
+* After a ring reset the master sends its first start word at the 4th rising
+  ring_clk edge after ring_rst_n rises or later, and treats a frame that was
+  in flight during the reset as lost. A response that was leaving during the
+  reset can arrive cut short.
 
 The wait for each response is the ring's flow control. It keeps one frame on
 the ring at a time, so no node can receive a frame while it serves another.
@@ -1074,8 +1107,8 @@ Requests that meet
      - The order is free. Each packet uses either the old or the new value
        for all its labels.
    * - ECC_INJECT set and table writes
-     - The next table write carried out after the register write takes the
-       inverted bits, and the register clears.
+     - The next table write with an index in range takes the inverted bits,
+       and the register clears when that write starts.
    * - Header FIFO of a channel full
      - hdr_ready is low, and the lane holds its header and its context.
        Later packets wait in their contexts, and desc_ready falls when none
@@ -1086,12 +1119,15 @@ Requests that meet
    * - A ring access to a lane or the editor during a core reset
      - Error status, with no table or register write. If the reset reaches
        the partition while the access is under way, the response has good
-       status and the access done, or error status and no write.
+       status and the access done, or error status with the write made
+       whole or not at all.
    * - A ring access to the top's registers during a core reset
      - Served normally.
    * - A ring reset during a partition access
-     - The frame is abandoned with no response. The core half finishes the
-       partition access and drops the answer, so the entry holds its old or
-       new value, whole.
+     - The frame is abandoned with no response, or with a response cut
+       short. The core half finishes a partition access that it has started
+       and drops the answer, so the entry then holds its new value, whole.
+       A request still crossing to the core half at the reset makes no
+       access.
    * - A frame sent while a node serves another
      - Its words are dropped at that node. The master's rules prevent it.

@@ -16,34 +16,24 @@ entropy-label insertion (see `Final revision`_).
    * - Level
      - Module
      - Placed
-     - Cells, base
-     - Cells, final
+     - Clocks
    * - lane
      - ``lpe_lane``
      - 4
-     - 19,000
-     - 21,000
+     - core_clk
    * - editor
      - ``lpe_editor``
      - 1
-     - 22,000
-     - 23,000
-   * - top (own cells)
+     - core_clk
+   * - top
      - ``bootes_lpe``
      - 1
-     - 9,000
-     - 9,500
-   * - as placed
-     -
-     -
-     - 107,000
-     - 116,000
+     - core_clk, ring_clk
 
 Port i of the block is served by lane i and by channel i of the editor. The
 ports, data formats, register maps and handshakes are specified in the
 interface document, and the rules for the chip around the block in the
-integration notes. The cell counts are estimates, which the runs record
-replaces with synthesis figures.
+integration notes. Cell counts and areas are in `Floorplan`_.
 
 
 Lane
@@ -92,8 +82,11 @@ Read data is valid only in the cycle after the read and is registered
 beside the macros.
 
 Table writes and table reads from the register port use a cycle in which no
-lookup reads that table (a free slot). The lane encodes each
-entry that it writes, and a table holds only whole, encoded words.
+pipeline stage claims that table (a free slot). A slot is free only when the
+stage that would read the table holds no packet. The tunnel slot of the
+level-2 read is therefore kept for every packet, also for one that has no
+level 2. The lane encodes each entry that it writes, and a table holds only
+whole, encoded words.
 
 Error correction
 ----------------
@@ -153,8 +146,9 @@ Label stack
 The stack builder assembles the labels outermost first: the level-2 labels
 (A, then B), the level-1 labels (A, then B) and the service label, which is
 always pushed and is the bottom of the stack. A tunnel entry with count 1
-pushes label A only, and with count 2 it pushes A and then B. A label
-entry is 32 bits (label, TC, S and TTL). S is 1 only on the service label.
+pushes label A only, and with count 2 it pushes A and then B. A tunnel entry
+with count 0 pushes no label. A label entry is 32 bits (label, TC, S and
+TTL). S is 1 only on the service label.
 
 * TTL. In uniform mode a label's TTL is the IP TTL minus 1. In pipe mode it
   is the pipe TTL of the entry that pushes it (the next-hop entry for the
@@ -163,10 +157,12 @@ entry is 32 bits (label, TC, S and TTL). S is 1 only on the service label.
   mode it is the next hop's pipe TC for the service label, and TC A or TC B
   of the tunnel entry for its labels.
 
-The header that the lane sends carries the destination and source MAC
-addresses, the VLAN tag if the adjacency has one, EtherType 0x8847 and the
-labels. Its length is 14 + 4 (with VLAN) + 4 per label, which is 18 to 38
-bytes in base. The byte layout is given in the interface document.
+The lane samples DSCP_TC_MAP once per packet, in lane cycle 2, so all labels
+of a packet use the same map. The header that the lane sends carries the
+destination and source MAC addresses, the VLAN tag if the adjacency has one,
+EtherType 0x8847 and the labels. Its length is 14 + 4 (with VLAN) + 4 per
+label, which is 18 to 38 bytes in base. The byte layout is given in the
+interface document.
 
 Errors
 ------
@@ -185,12 +181,19 @@ becomes the packet's cause and stops the remaining lookups.
    d. a tunnel entry points to an adjacency index of 256 or more.
 
 #. Some label of the packet uses uniform TTL and the IP TTL is 0 or 1 (TTL
-   expired).
+   expired). A tunnel entry with count 0 pushes no label, so its TTL mode
+   does not count here.
 
 An errored packet still produces a header, so that headers and streams stay
 paired. Its header has hdr_error = 1, hdr_len = 18 and all data bytes zero.
 The packet length and tag still repeat the descriptor's. The editor sends
 the frame with mac_error set on its last beat.
+
+A lookup stopped by a cause uses no later word. The two-cycle loop sends the
+quickly corrected next index to the SRAM pins one cycle before the rest of
+the word is checked, so the read that an errored next-hop or tunnel word
+points to can still take place. Its data and its corrected-word count are
+discarded.
 
 Counters
 --------
@@ -198,16 +201,23 @@ Counters
 Each lane counts packets (each header sent, errored or not), corrected
 words and each error cause. A corrected word is any word that a lookup reads
 and corrects, including one whose packet errors later. Words that a lookup
-does not reach after an error, and words read from the register port, are
-not counted. The index-range counter takes both the next-hop index and the
+discards after an error, and words read from the register port, are not
+counted. The index-range counter takes both the next-hop index and the
 adjacency index errors. The counters are 16 bits wide and stop at 0xFFFF. A
-core reset clears them. All counters have counted a packet by the time its
-header has left the lane. The register map is in the interface document.
+core reset clears them.
+
+Each counter is updated one register stage after its event. The event (a
+header leaving the lane, a cause found in lane cycle 10, a corrected word)
+is registered at the edge that ends its cycle, and the counter changes at the
+next edge. The corrected counter can take up to three words in one cycle.
+The register map is in the interface document.
 
 Pipeline
 --------
 
-A packet passes a fixed 12-cycle pipeline, one register per row.
+A packet passes a fixed 12-cycle pipeline, one register per row. Lane
+cycle 1 is the cycle in which the lane takes the descriptor, and the
+register of each row loads at the end of its cycle.
 
 .. list-table:: Lane pipeline
    :header-rows: 1
@@ -217,7 +227,8 @@ A packet passes a fixed 12-cycle pipeline, one register per row.
    * - 1
      - descriptor register, context allocated in order
    * - 2
-     - next-hop address and chip enable at the SRAM pins
+     - descriptor checks, DSCP_TC_MAP sampled, next-hop address and chip
+       enable at the SRAM pins
    * - 3
      - next-hop read data registered beside the macros
    * - 4
@@ -233,15 +244,16 @@ A packet passes a fixed 12-cycle pipeline, one register per row.
    * - 9
      - adjacency read data registered
    * - 10
-     - correction of the adjacency word
+     - correction of the adjacency word, last error checks
    * - 11
      - stack builder (TTL, TC and S of each label)
    * - 12
      - header packing and lane output register
 
-A packet without a level-2 entry leaves its cycle-6 tunnel slot unused and
-keeps the same timing. Each header is therefore ready 12 cycles after its
-descriptor entered the lane.
+A packet without a level-2 entry makes no read in its cycle-6 tunnel slot
+and keeps the same timing. Each header is therefore valid at the lane's
+header port 12 cycles after its descriptor was taken (the lane testbench's
+rate run measures ``lane_latency_cycles`` 12).
 
 Each tunnel step is a two-cycle loop. The registered read data passes through
 the correction of the next-index and next-kind bits and through the select
@@ -256,15 +268,22 @@ and a + 5. Two packets at least 3 cycles apart therefore cannot claim the same
 tunnel slot, and any 3 consecutive cycles contain at least one free tunnel
 slot. The next-hop and adjacency tables are read once per packet and have at
 least two free slots in any 3 cycles. A register-port access thus waits at
-most 2 cycles for its slot.
+most 2 cycles for its slot. A table write is acknowledged in the cycle after
+its slot, and a table read 3 cycles after its slot.
 
-NUM_CONTEXTS resolver contexts (8; a value from 6 to 12 may be chosen after
-trial synthesis if the rate holds) hold the packets in flight. A context
-holds the descriptor fields still needed, the labels found so far and its
-state. It is allocated at cycle 1 and released when its header is accepted
-at the lane's header port. desc_ready is low while no context is free.
-Headers leave in descriptor order. A finished packet whose header cannot
-leave waits in its context while the lookups of later packets go on.
+NUM_CONTEXTS resolver contexts hold the packets in flight. The lane is built
+with 12. A context holds the descriptor fields still needed, the labels found
+so far and its state. It is allocated when the lane takes the descriptor and
+released when the header leaves at the lane's header port, so the stack
+builder and output registers hold packets that still own their contexts.
+desc_ready is low while no context is free. Headers leave in descriptor
+order. A finished packet whose header cannot leave waits in its context while
+the lookups of later packets go on.
+
+Trial synthesis of the lane with 6, 8 and 12 contexts gave 9,866, 10,936 and
+13,191 cells (with the 7 macros, at the slow corner, before scan). Twelve is
+the largest count the requirements allow, it comes nearest the 19,000-cell
+estimate, and the lane still takes one descriptor per 3 cycles with it.
 
 If correction had to take a cycle of its own, the table steps would grow to
 3 cycles, with the tunnel reads at lane cycles 5 and 9 and a latency of
@@ -287,8 +306,8 @@ the previous input beat and the current one.
 
 The output frame is the header's hdr_len bytes followed by the stream's
 payload bytes, packed 32 to a beat. mac_empty on the eop beat counts the
-unused bytes. The frame ends at the stream's eop beat, whatever the header
-said the length was. mac_error on the eop beat is the OR of:
+unused bytes, which are 0. The frame ends at the stream's eop beat, whatever
+the header said the length was. mac_error on the eop beat is the OR of:
 
 * hdr_error,
 * length mismatch (the stream's byte count differs from hdr_pkt_len),
@@ -297,17 +316,30 @@ said the length was. mac_error on the eop beat is the OR of:
   in final).
 
 A header that is too long contributes only its first HDR_MAX_BYTES bytes,
-and an assertion checks that the lane never sends one. Stream beats that
-arrive after a reset and before the first sop are discarded.
+and an assertion checks that the lane never sends one.
 
 When header and stream are both ready, a channel sends one beat per cycle
 with no idle cycle between frames. When the stream's first beat is already
 waiting in the input skid buffer, the first output beat is valid at mac<i>
 2 cycles after the header is written into the header FIFO.
 
+Between frames, a channel waits for a header at the head of its FIFO and for
+a sop beat. A stream beat without sop that arrives between frames is
+discarded, after a reset as at any other time. Once a frame has started, the
+channel takes every beat up to the eop beat as payload, also a beat that has
+sop set. A header of 32 bytes or more fills the first output beat alone, and
+the channel sends that beat without waiting for the stream. If the stream's
+sop beat comes late, the gap then lies inside that frame, after its first
+beat. A shorter header waits for the sop beat, so its frame has no such gap.
+
 Each channel counts frames sent, length mismatches, tag mismatches and
-headers too long in 16-bit counters that stop at 0xFFFF. A frame is counted
-when its eop beat is sent. A core reset clears the counters.
+headers too long in 16-bit counters that stop at 0xFFFF. Every frame counts
+as sent, errored or not. The three mismatch counters count independently of
+each other, so a frame can increment more than one, and a frame whose only
+fault is hdr_error increments none of them. A counter changes one cycle after
+the channel decides the frame's end, which is when it takes the eop beat from
+its input buffer or, where the last bytes need an extra output beat, when it
+issues that beat. A core reset clears the counters.
 
 
 Top
@@ -332,7 +364,7 @@ registers. A node forwards a word that it does not serve one ring_clk
 cycle later. An unserved word thus takes 6 cycles from ring_in to ring_out. A
 node buffers the whole frame that it serves, makes one access to its
 partition and then sends the frame on as its response. The ring carries the
-table writes of the lanes, each of which takes one read slot of its table.
+table writes of the lanes, each of which takes one free slot of its table.
 Frame formats, serving rules and the master's rules are in the interface
 document.
 
@@ -343,16 +375,19 @@ the acknowledge's read data and status, are held stable while the signal
 that qualifies them is pending, and read data and status cross together in
 one word under one acknowledge. The core half drives the partition's cfg_*
 port. For a broadcast write each lane node in the mask writes its own lane.
-The top node's registers are on core_clk like those of the partitions, but
-the ring reset clears them and the core reset does not, so the top node
-answers normally during a core reset.
+
+The top's registers (ID, SCRATCH and STATUS) are on core_clk like those of
+the partitions. They are reset by the ring reset synchronized to core_clk and
+not by the core reset. The top node therefore answers normally during a core
+reset, STATUS can be read then, and SCRATCH keeps its value across a core
+reset.
 
 The handshake logic of both halves is reset only by the ring reset. The core
 half sees the core reset in two ways. It treats the core side as not ready
-from the cycle in which the synchronized core reset falls, before the
-partitions enter reset, until a few cycles after they leave it, and it
-answers each request that arrives in that window itself with error status.
-Its partition port takes the core reset through as many registers as the
+from shortly after core_rst_n falls, before the partitions enter reset,
+until some cycles after they leave it (see `Resets`_), and it answers each
+request that it takes up in that window itself with error status. Its
+partition port takes the core reset through as many registers as the
 partition does, so that an access under way when the reset reaches the
 partition ends in that cycle with error status. A ring reset does not cut a
 partition access short. The port keeps cfg_req high until cfg_ack and drops
@@ -362,12 +397,34 @@ the answer.
 Latency and rate
 ================
 
-From a descriptor accepted at desc<i> to its header written into the
-editor's header FIFO there are 15 cycles when nothing stalls: 1 in the west
-band, 12 in the lane, 1 in the top's header register and 1 for the FIFO
-write. The bound is 20 cycles, which leaves 5. With the stream's first beat
-waiting, the first mac<i> beat follows 2 cycles after the FIFO write, 17
-cycles after the descriptor.
+Latencies are counted in rising core_clk edges from the edge at which
+desc<i> transfers the descriptor. A header counts as written into the
+editor's header FIFO at the edge after its handshake at the editor's header
+port, and a mac<i> beat counts at the first edge at which it is sampled
+valid.
+
+.. list-table:: Latency without contention
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - west band skid buffer
+     - 1
+   * - lane pipeline
+     - 12
+   * - top header register
+     - 1
+   * - editor header FIFO write
+     - 1
+   * - **descriptor to header in the FIFO**
+     - **15**
+   * - header in the FIFO to the first mac<i> beat, stream waiting
+     - 2
+   * - **descriptor to the first mac<i> beat**
+     - **17**
+
+The bound is 20 cycles to the FIFO write, which leaves 5. The top
+testbench's workload run measures ``header_latency_cycles`` 15.
 
 With 20 bytes of preamble and gap per frame, 200GbE carries 65-byte frames at
 200 Gb/s / ((65 + 20) x 8 bit) = 294.1 Mpackets/s. Each takes 3 beats of 32
@@ -380,7 +437,7 @@ the lane's descriptor rate.
 The packet buffer issues a descriptor 24 cycles ahead of its packet's first
 beat. With about 3 cycles of stream retiming, a packet spends about 27 cycles
 between its descriptor and its first output beat, which at one packet per 3
-cycles is about 9 packets in flight per port. The block holds up to 13.
+cycles is about 9 packets in flight per port. The block holds up to 17.
 
 .. list-table:: Packets held per port
    :header-rows: 1
@@ -389,18 +446,38 @@ cycles is about 9 packets in flight per port. The block holds up to 13.
      - Packets
    * - west band skid buffer
      - 2
-   * - lane contexts (including the lane output register)
-     - 8
+   * - lane contexts (including the lane's stack and output registers)
+     - 12
    * - top header register
      - 1
    * - editor header FIFO
      - 2
    * - total
-     - 13
+     - 17
 
-The testbench's sustained workload measures the rate at the chosen
-NUM_CONTEXTS and prints it as ``FIGURE egress_beats_per_cycle``, the smallest
-port's beats per cycle.
+.. list-table:: Measured rate and latency
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``egress_beats_per_cycle``, smallest port
+     - 1.000
+     - top testbench, workload
+   * - ``review_egress_beats_per_cycle`` (two tunnel levels on every packet)
+     - 1.000
+     - top testbench, review
+   * - ``header_latency_cycles``
+     - 15
+     - top testbench, workload
+   * - ``lane_cycles_per_descriptor``
+     - 3
+     - lane testbench, rate
+   * - ``lane_contexts`` (descriptors taken with hdr_ready low)
+     - 12
+     - lane testbench, stall
+
+The final revision's runs of the same testbenches give the same figures.
 
 
 Clocks and modes
@@ -450,8 +527,11 @@ from SS to FF.
      - 4 ns
    * - scan_en, scan_in, scan_out
      - south
-     - shift
+     - chain clock, shift
      - 4 ns
+
+The budgets of the partitions' ports are derived in the timing budgets
+document.
 
 The only crossings between the clocks are the handshakes of the ring nodes
 and the reset synchronizers. The held address, data and status buses of a
@@ -470,9 +550,10 @@ core_rst_n and ring_rst_n are asynchronous, active-low inputs. Each is
 synchronized in the top by ``lpe_reset_sync``, which asserts and releases on
 the clock because the ASAP7 scan flops have no asynchronous reset. The core
 reset passes two more registers in the top, and each partition registers its
-rst_n once more before it fans it out. All reset is synchronous. No port
-accepts a transfer while the logic behind it is in reset, and all ready
-outputs are 0 then.
+rst_n once more before it fans it out. ring_rst_n has a second synchronizer
+on core_clk for the core halves of the ring nodes and the top's registers.
+All reset is synchronous. No port accepts a transfer while the logic behind
+it is in reset, and all ready outputs are 0 then.
 
 Core reset alone
    Clears the datapath, the contexts, the FIFOs and skid buffers, the
@@ -483,78 +564,99 @@ Core reset alone
    core half of each ring node is reset by ring_rst_n synchronized to
    core_clk and not by the core reset, so a handshake in flight completes.
    While its partition is in reset, the core half answers each request
-   itself with error status and makes no access. The top node's registers
-   are not affected.
+   itself with error status and makes no access. The top's registers are
+   not affected, and STATUS[0] reads 1.
 
 Ring reset alone
-   Clears both halves of all ring nodes and the top registers, and abandons any
-   access in flight. The datapath keeps running. A partition access that the
-   core half had already started is finished by the partition, and the entry
-   then holds either its old or its new value, whole. After the reset, each
-   node ignores ring words until the next start word, so a frame that overlaps
-   the reset window has no effect.
+   Clears both halves of all ring nodes and the top's registers, and
+   abandons any access in flight. A response that is leaving a node can be
+   cut part-way, so ring_out may show the first words of a frame only. The
+   datapath keeps running. A partition access that the core half had
+   already started is finished by the partition, and the entry then holds
+   its new value, whole. After the reset, each node ignores ring words until
+   the next start word, so a frame that overlaps the reset window has no
+   effect.
 
 Both together
    Both domains are cleared as above. The two resets may be released in
    either order. A frame that reaches a node while its partition is still in
    reset is answered with error status.
 
-The minimum lengths below hold with both clocks running. Each adds up, one
-step after another, what must complete between the fall of the input and
-its rise, without counting on steps overlapping. Verification tests the
-resets at these lengths.
+Timing of a reset
+-----------------
 
-.. list-table:: Reset lengths
+The figures below count rising edges of the named clock after the input's
+edge. The first figure holds when the first synchronizer stage takes the new
+value at the first edge, and the second when that stage resolves late and
+the value arrives one edge later.
+
+.. list-table:: Core reset, in core_clk edges
    :header-rows: 1
 
-   * - core_rst_n, in core_clk cycles
+   * - After core_rst_n falls
+     - Edge
+   * - STATUS[0] is 1, and a core half answers each request that it takes
+       up with error status
+     - after the 3rd (4th)
+   * - desc<i>_ready and pb<i>_ready are 0
+     - after the 5th (6th)
+   * - lanes and editor in reset
+     - from the 6th (7th)
+   * - **After core_rst_n rises**
      -
-   * - capture of the asynchronous edge
-     - 1
-   * - reset synchronizer, two stages
-     - 2
-   * - top reset pipeline, two registers
-     - 2
-   * - partition reset register
-     - 1
-   * - first synchronous reset edge in the partitions, readies fall
-     - 1
-   * - core half withdraws a forwarded cfg_req, partition samples it low
-     - 2
-   * - a ring request inside the core-side synchronizer at assertion (capture
-       and two stages) reaches the core half and is answered with error
-     - 3
-   * - sum
-     - 12
-   * - **minimum, rounded up**
-     - **16**
-   * - ready outputs high after core_rst_n rises, at most
-     - 8
-   * - ring accesses to lanes and editor answered with error status, from
-       at most this many cycles after core_rst_n falls
-     - 3
-   * - until at most this many cycles after core_rst_n rises
-     - 12
-   * - **ring_rst_n, in ring_clk cycles**
+   * - desc<i>_ready and pb<i>_ready are 1
+     - after the 5th (6th)
+   * - first descriptor or stream beat accepted
+     - 6th (7th)
+   * - STATUS[0] is 0, and a request that a core half takes up is served
+     - after the 10th (11th)
+
+.. list-table:: Ring reset, in ring_clk edges
+   :header-rows: 1
+
+   * - After ring_rst_n falls
+     - Edge
+   * - ring nodes cleared, ring_out_valid 0 after it
+     - 3rd (4th)
+   * - **After ring_rst_n rises**
      -
-   * - capture of the asynchronous edge
-     - 1
-   * - reset synchronizer, two stages
-     - 2
-   * - request low through the ring-to-core synchronizer (3 core_clk
-       cycles)
-     - 1
-   * - acknowledge low through the core-to-ring synchronizer (capture and
-       two stages)
-     - 3
-   * - one cycle with both halves idle in reset
-     - 1
-   * - **minimum**
-     - **8**
-   * - nodes take a start word after ring_rst_n rises, at most
-     - 3
-   * - first frame start after ring_rst_n rises, at least
-     - 4
+   * - start word sampled by the first node (lane 0) is ignored
+     - 1st or 2nd
+   * - start word served or ignored
+     - 3rd
+   * - start word served
+     - 4th or later
+
+The core halves and the top's registers follow the ring reset on core_clk,
+from the 3rd (4th) core_clk edge after each edge of ring_rst_n.
+
+Minimum lengths
+---------------
+
+core_rst_n must be held low for at least 16 core_clk cycles, and ring_rst_n
+for at least 8 ring_clk cycles, with both clocks running. Verification tests
+the resets at these lengths.
+
+The design needs 3 core_clk cycles of core_rst_n. Every register behind the
+synchronizer is a plain register, so the number of edges at which the first
+stage samples the input low reaches the top's registers and the partitions
+unchanged, and one synchronous reset edge clears every flop that has a reset
+(skid buffers, contexts, FIFOs, counters, registers and the settle counter
+of the ring nodes' core halves). A low input of 3 periods holds one rising
+edge clear of both of its asynchronous transitions, whatever its phase, so
+the first stage samples it low at least once. The minimum of 16 cycles
+leaves 13 cycles of margin.
+
+The design needs 5 ring_clk cycles of ring_rst_n. The ring half lowers its
+request at the 3rd (4th) ring_clk edge after the fall, and the request takes
+up to 3 core_clk cycles (2.9 ns) more to fall at the core half. The core half
+must still be in reset then, and it leaves reset at the 3rd core_clk edge
+after ring_rst_n rises. The input must therefore stay low for 4 ring_clk
+periods and 2.9 ns, which is less than 5 periods. The acknowledge sets no
+longer bound, because the core half clears it within 4 core_clk cycles of
+the fall, and the ring half samples it only after it has collected a new
+frame, at the 6th ring_clk edge after the rise at the earliest. The minimum
+of 8 cycles leaves 3 cycles of margin.
 
 
 Test structures
@@ -565,7 +667,7 @@ cells, and chains are stitched by placement. Each chain stays in one clock
 domain, and no chain ends on the first stage of a synchronizer. Clock gates
 are the kit's ICG cells, reached only through ``lpe_clock_gate``, whose test
 enable is scan_en. They gate wide register banks with a common enable, such
-as context and FIFO entries.
+as context entries, FIFO entries and the data banks of the skid buffers.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -587,8 +689,9 @@ as context and FIFO entries.
      - ring_clk
 
 That makes 12 chains. The RTL ties scan_out to 0, and the layout flow
-stitches the chains. Cells are LVT by default and SLVT on critical paths,
-with SLVT at most 35% of the cells of each level.
+stitches the chains. In the placed top, chain 10 holds 5,375 flops and chain
+11 holds 1,412 (top placement, run 4). Cells are LVT by default and SLVT on
+critical paths, with SLVT at most 35% of the cells of each level.
 
 
 Floorplan
@@ -597,76 +700,156 @@ Floorplan
 Utilization is the placed instance area (standard cells, taps and macros,
 without fill and decap) over the core area. The outlines are sized for the
 final revision at 55% for a lane and 52% for the editor, and base runs
-lower. They were fixed at base RTL freeze from a trial of the final
-revision, and they do not change afterwards. The figures below are the
-estimates from which they were derived.
+lower. They are fixed at base RTL freeze from a trial of the final revision.
+Until then the outlines below are working figures. If the final revision
+overruns a target after the outlines are fixed, the overrun is resolved in
+logic or in layout, never by changing an outline.
 
-Sizes
------
+Cell counts
+-----------
+
+.. list-table:: Cells per level
+   :header-rows: 1
+
+   * - Level
+     - Estimate, base / final
+     - RTL trial synthesis, base
+     - Flow synthesis, base (run)
+     - Trial synthesis, final
+   * - lane
+     - 19,000 / 21,000
+     - 13,191 (12 contexts)
+     - 10,632 (synth-1, before the lane RTL had 12 contexts)
+     - 13,387
+   * - editor
+     - 22,000 / 23,000
+     - about 29,700
+     - 33,305 (synth-1, before the skid banks were clock-gated)
+     - 30,741
+   * - top, own cells
+     - 9,000 / 9,500
+     - about 23,000
+     - 19,117 (synth-1)
+     - not run
+
+Lane counts include the 7 macros. The final trials ran through the base
+synthesis script and constraints, and give 6.6% more lane cells and 3.6%
+more editor cells than the base RTL through the same synthesis.
+
+The lane came in below its estimate. The editor and the top missed theirs by
+far, because the estimates did not count the registers that the plan itself
+requires.
+
+* A channel of the editor holds about 2,400 flops: two header entries of 336
+  bits, an input skid buffer of two 271-bit beats, an output skid buffer of
+  two 264-bit beats, and the merge and previous-beat registers of 256 bits
+  each. Gating the skid buffers' data banks removed a hold multiplexer from
+  each of their data bits and took the editor from 33,305 cells to about
+  29,700.
+* The top's west band and header registers hold 4,560 flops: 2,936 data
+  flops in the skid buffers, 1,596 in the four header registers and 28 for
+  their control. The top has 6,787 flops in all.
+* The ASAP7 scan flops have only an inverted output, so most flops add an
+  inverter. The top's netlist has about 7,070 of them.
+
+Placement adds buffers on the long wires of the top. The placed top has
+35,774 cells, of which 16,661 are such buffers (top placement, run 4).
+
+Lane and editor outlines
+------------------------
 
 The macro areas follow from the abstracts: ``fakeram_256x64`` is 16.72 x 42
 um (702.2 um2) and ``fakeram_256x128`` is 16.72 x 84 um (1,404.5 um2). Both
-have their signal pins on the left edge on M4.
+have their signal pins on one long edge on M4. The lane's seven macros take
+7,022 um2.
 
-.. list-table:: Lane area
+Each outline keeps a margin of 1.08 um (four rows) between its edge and its
+core. The die height gives the lane height: (240 - 24 - 8) / 2 = 104 um for
+two rows of lanes, the 24 um spine and 4 um at the north and south edges,
+which is 104.22 um on the row grid and a core height of 102.06 um. The lane
+width follows from the first placement of the lane (run place-1), which put
+9,488 um2 of instances in the present core, 7,022 um2 of macros and 2,466
+um2 of cells and taps.
+
+.. list-table:: Lane outline
    :header-rows: 1
 
    * - Item
      - um2
-   * - 4 x fakeram_256x64
-     - 2,809
-   * - 3 x fakeram_256x128
-     - 4,213
-   * - standard cells, final revision
-     - 3,400
-   * - 15% of the cells for taps, hold buffers at the SRAM inputs, clock tree
-       and repair
-     - 510
-   * - instance area
-     - 10,932
+   * - 7 macros
+     - 7,022
+   * - cells and taps, base as placed (place-1)
+     - 2,466
+   * - 15% of the cells for the clock tree, hold buffers and repair
+     - 370
+   * - 8% of the cells for the final revision
+     - 227
+   * - instance area, final (estimate)
+     - 10,085
    * - core area at 55%
-     - 19,877
+     - 18,336
 
-The editor has about 4,000 um2 of cells, 4,600 um2 with the same 15%, and
-needs 8,846 um2 at 52%.
+At 102.06 um this core is 179.66 um wide, which rounds up to 3,330 sites of
+0.054 um (179.82 um) and a lane of 181.98 x 104.22 um. The editor takes the
+width that remains: 480 - 16 - 2 x 181.98 - 2 x 10 - 6 = 74.04 um, which is
+73.98 um on the site grid. Its height is 240 less the 35 um keep-out, about
+10 um of clearance above it and 5 um at the north edge, which gives 190 um,
+190.08 um on the row grid. The die stays at 480 x 240 um.
 
-The die is 2:1. Its width is the west band (16 um), two lanes, two channels of
-10 um, the editor and an east band of at least 6 um. Its height is two lanes,
-the spine (24 um) and 4 um at the north and south edges. Solving for a 2:1 die
-with the lane area above gives a lane of about 193 x 103 um in a die of 476 x
-238 um, which is rounded up to 480 x 240 um. The lane height is then (240 - 24
-- 8) / 2 = 104 um. The editor sits above the 35 x 35 um keep-out with 10 um of
-clearance and 5 um below the north edge, which gives it a height of 240 - 35 -
-10 - 5 = 190 um and a width of 8,846 / 190 = 46.6 um, rounded up to 48 um. The
-width left for the lanes is (480 - 16 - 10 - 10 - 48 - 8) / 2 = 194 um, with
-an east band of 8 um.
-
-.. list-table:: Outlines
+.. list-table:: Outlines and measured utilization
    :header-rows: 1
 
    * - Level
-     - Outline
-     - Utilization, estimate
+     - Outline (um)
+     - Core (um2)
+     - Utilization, base
+     - Run
    * - lane
-     - 194 x 104 um
-     - 10,932 / 20,176 = 54.2%
+     - 181.98 x 104.22
+     - 18,352
+     - 51.7% placed
+     - place-1
+   * - lane
+     -
+     -
+     - 54.7% placed, 57.7% after the clock tree and hold repair
+     - lane clock-tree trial, tree rebuilt with the SRAMs on it
    * - editor
-     - 48 x 190 um
-     - 4,600 / 9,120 = 50.4%
+     - 73.98 x 190.08
+     - 13,496
+     - 46.7% placed
+     - place-1
+   * - editor
+     -
+     -
+     - 51.7% routed
+     - editor from placement to GDS
    * - die
-     - 480 x 240 um
+     - 480 x 240
+     -
+     -
      -
 
-Outline edges are snapped to the placement grid (0.054 um sites, 0.27 um
-rows). If the final revision overruns a target after the outlines are fixed,
-the overrun is resolved in logic or in layout, never by changing an
-outline.
+All lane figures, and the editor's figures before routing, are estimates on
+placement parasitics. The lane's SRAM timing rests on the typical-only view
+with its 10% derate.
+
+The lane already misses 55% in base. Its clock tree and hold repair took 3.0
+points (4,717 hold buffers), where the 15% allowance gives 2.0, and most of
+the hold buffers serve scan inputs fed from flops under other clock gates. With the final
+revision's 6.6% more cells, the final lane is estimated at about 56% placed
+and 58.6% after the clock tree in the present outline (estimates from the
+clock-tree trial and the final trial synthesis). The lane outline is
+therefore expected to grow at RTL freeze. The editor is routed at 51.7% in
+base, and with 3.6% more cells the final editor is estimated at about 53.5%,
+also above its 52%. Both outlines stay open until the trial of the final
+revision at freeze sizes them.
 
 Arrangement
 -----------
 
 .. list-table:: Placement in the die (x from the west edge, y from the
-   south edge, in um)
+   south edge, in um, from the top placement)
    :header-rows: 1
 
    * - Item
@@ -674,43 +857,43 @@ Arrangement
      - y
      - Orientation
    * - west band
-     - 0 to 16
+     - 0 to 15.98
      - 0 to 240
      -
    * - lane 0 (north-west)
-     - 16 to 210
-     - 132 to 236
+     - 15.98 to 197.96
+     - 131.76 to 235.98
      - R0
    * - lane 1 (north-east)
-     - 220 to 414
-     - 132 to 236
+     - 207.79 to 389.77
+     - 131.76 to 235.98
      - R0
    * - lane 2 (south-west)
-     - 16 to 210
-     - 4 to 108
+     - 15.98 to 197.96
+     - 2.70 to 106.92
      - MX
    * - lane 3 (south-east)
-     - 220 to 414
-     - 4 to 108
+     - 207.79 to 389.77
+     - 2.70 to 106.92
      - MX
    * - centre channel
-     - 210 to 220
+     - 197.96 to 207.79
      - 0 to 240
      -
    * - spine
-     - 16 to 414
-     - 108 to 132
+     - 15.98 to 389.77
+     - 106.92 to 131.76
      -
-   * - channel before the editor
-     - 414 to 424
+   * - editor channel
+     - 389.77 to 400.03
      - 0 to 240
      -
    * - editor
-     - 424 to 472
-     - 45 to 235
+     - 400.03 to 474.01
+     - 43.20 to 233.28
      - R0
    * - east band
-     - 472 to 480
+     - 474.01 to 480
      - 35 to 240
      -
    * - keep-out
@@ -718,63 +901,70 @@ Arrangement
      - 0 to 35
      -
 
-The two channels are 10 um wide, within the 12 um limit for plain channels.
-The west band, the east band and the spine are placement regions of the top,
-not plain channels. The spine holds the ring nodes, the dispatch logic and
-the clock trunk. The header registers of lanes 0 and 2 are placed in the
-centre channel and those of lanes 1 and 3 in the channel before the editor.
-The keep-out, which is reserved for the die's process and voltage monitor,
-blocks placement, routing and the power grid on all layers, and no pin lies
-on its edges.
+Each partition is placed on the placement grid with its pins on the top's
+routing tracks, which moves it by up to 0.3 um from the round figures. The
+centre channel is 9.83 um and the editor channel 10.26 um wide, within the
+12 um limit for plain channels. The west band, the east band and the spine
+are placement regions of the top, not plain channels. The spine holds the
+ring nodes, the dispatch logic and the clock trunk. The data flops of the
+west band's skid buffers are placed in the row nearest their pins and fixed
+there before global placement, because timing-driven placement otherwise
+pulls them toward the editor. The keep-out, which is reserved for the die's
+process and voltage monitor, blocks placement, routing and the power grid on
+all layers, and no pin lies on its edges. The editor stands 8.2 um above
+it.
 
 North lanes are placed R0 and south lanes MX, so the south edge of each lane
 faces the spine. Inside a lane (described here as placed R0), the seven
-macros stand in one row against the outer edge, in data-flow order from west
-to east. They are placed in pairs whose pin edges face one read channel,
-which holds the data register, SEC-DED decoder and select of both banks.
+macros stand in one row against the north edge of the core. The 84 um
+tunnel and adjacency banks stand at the west end and leave an 18 um strip
+below them. The 42 um next-hop banks stand in the east part and leave 60 um
+below them for the contexts and the stack builder, next to the header pins
+on the east edge.
 
 .. list-table:: Macros of a lane, west to east
    :header-rows: 1
 
    * - Macro
-     - Size (um)
+     - x in the lane (um)
      - Orientation
      - Pins face
-   * - next-hop bank 0
-     - 16.72 x 42
-     - MY
-     - next-hop channel A (10 um), east
-   * - next-hop bank 1
-     - 16.72 x 42
-     - R0
-     - next-hop channel A, west
-   * - next-hop bank 2
-     - 16.72 x 42
-     - MY
-     - next-hop channel B (10 um), east
-   * - next-hop bank 3
-     - 16.72 x 42
-     - R0
-     - next-hop channel B, west
    * - tunnel bank 0
-     - 16.72 x 84
+     - 1.08
      - MY
-     - tunnel channel (12 um), east
+     - tunnel channel (20 um), east
    * - tunnel bank 1
-     - 16.72 x 84
+     - 37.80
      - R0
      - tunnel channel, west
    * - adjacency
-     - 16.72 x 84
+     - 54.52
+     - R180
+     - adjacency channel (8 um), east
+   * - next-hop bank 0
+     - 79.24
      - MY
-     - the stack builder, east
+     - next-hop channel A (10 um), east
+   * - next-hop bank 1
+     - 105.96
+     - R0
+     - next-hop channel A, west
+   * - next-hop bank 2
+     - 122.68
+     - MY
+     - next-hop channel B (10 um), east
+   * - next-hop bank 3
+     - 149.40
+     - R0
+     - next-hop channel B, west
 
 Macros without pins between them stand back to back. The row takes 7 x 16.72
-+ 10 + 10 + 12 = 149 um. The tunnel loop closes inside the tunnel channel,
-and the stack builder and contexts sit east of the adjacency macro, next to
-the header pins. Below the next-hop banks 62 um of the lane height stay free
-for the descriptor register and the register port, and 20 um below the
-tunnel and adjacency macros.
++ 20 + 8 + 10 + 10 = 165.04 um of the 179.82 um core. The tunnel loop closes
+inside the tunnel channel, which holds the read register, decoder and select
+of both tunnel banks. The adjacency bank is turned R180 so that its write
+data pins lie low on its east edge. Upright, the write bus that it shares
+with the tunnel banks took the short way over their north ends and
+overflowed there.
 
 Pins
 ----
@@ -791,76 +981,87 @@ Pins
      - hdr_*
      - 401
      - M4
-     - 37%
+     - 38%
    * - lane, spine (south in R0)
      - desc_*, cfg_*, core_clk, rst_n, scan
      - 381
      - M5
-     - 19%
+     - 20%
    * - editor, west
-     - hdr<i>_*, pb<i>_*, cfg_*, core_clk, rst_n, scan
+     - hdr<i>_*, cfg_*, core_clk, rst_n, scan on M4, pb<i>_* on M6
      - 2,787
      - M4, M6
      - 80%
    * - editor, east
      - mac<i>_*
      - 1,064
-     - M4, M6
-     - 31%
+     - M4
+     - 54%
    * - top, west
-     - desc<i>_*, pb<i>_*
+     - desc<i>_*, pb<i>_*, alternating between the layers
      - 1,484
      - M4, M6
-     - 34%
+     - 40%
    * - top, east (above the keep-out)
-     - mac<i>_*
+     - mac<i>_*, level with the editor's pins
      - 1,064
-     - M4, M6
-     - 28%
-   * - top, south (centre channel)
-     - ring, scan, clocks, resets
+     - M4
+     - 54%
+   * - top, south
+     - clocks, resets, ring, scan
      - 97
-     - M5, M7
-     - 53%
+     - M5
+     - 25% in the centre channel, 16% under the editor
 
-A slot is every second routing track along the edge (M4 0.048 um, M5 0.048
-um, M6 0.064 um, M7 0.064 um). The editor's header pins lie at the height of
-the lane row that feeds them, and its cfg, clock, reset and scan pins at the
-height of the spine. The top's south-edge pins sit in the 10 um of the
-centre channel, with core_clk on its axis.
+A slot is every second routing track along the stretch of edge that the pins
+use (M4 and M5 at 0.048 um, M6 at 0.064 um). On the lane's spine edge the
+descriptor pins lie in the western part, under the tunnel and adjacency
+banks, and the register port in the eastern part, under the next-hop banks,
+with the clock in the middle. The
+editor's header and stream pins lie at the height of the lane row that feeds
+them, channel 0 northmost, and its cfg, clock, reset and scan pins in the
+middle of its west edge. Each port of the top's west edge lies beside its
+lane, port 0 northmost. On the top's south edge, core_clk, core_rst_n,
+scan_en and the chains of the lanes and the top lie in the centre channel,
+the editor's chains in the editor channel, and ring_clk, ring_rst_n and the
+ring ports under the editor, west of the keep-out.
 
 Routing layers
 --------------
 
 Lanes route on M1 to M5, the editor on M1 to M6 and the top on M1 to M7.
-Horizontal top wiring over the lanes runs on M6. A lane is 104 um tall, which
-gives 1,625 M6 tracks, of which about 1,350 are free of power straps. Over
-lane 1 the top carries lane 0's header (401 wires) and the streams of ports
-0 and 1 (546), which is 947 wires or 70% of the free tracks. Lane 3 carries
-the same for lane 2 and ports 2 and 3. The spine takes the descriptors and
-whatever does not fit. The streams get a repeater in the centre channel,
-because 400 um of M6 would bring the far-end slew close to the 320 ps limit.
+Horizontal top wiring over the lanes runs on M6. A lane is 104.22 um tall,
+which gives about 1,630 M6 tracks, of which about 1,340 are free of the top's
+power straps. Over lane 1 the top carries lane 0's header (401 wires) and
+the streams of ports 0 and 1 (546), which is 947 wires or about 70% of the
+free tracks. Lane 3 carries the same for lane 2 and ports 2 and 3. The spine
+takes the descriptors and whatever does not fit. The streams are buffered on
+their way, because about 400 um of M6 would bring the far-end slew close to
+the 320 ps limit.
 
 Power
 -----
 
 The static IR drop limit is 3% of the supply per rail, 18.9 mV at 0.63 V. It
 is split between the levels because their drops add: 1% (6.3 mV) within each
-partition and 2% (12.6 mV) in the top. Lanes have M2 rails and M5 straps,
-which cross the SRAMs' M4 supply stripes, and their power pins are on M5.
-The editor's power pins are on M6. The top has M6 and M7 straps and is fed
+partition and 2% (12.6 mV) in the top. Lanes have M1 and M2 rails and M5
+straps, which cross the SRAMs' M4 supply bars, and their power pins are on
+M5. The editor adds M6 straps, which are its power pins. The top has M5
+straps in its bands and channels and M6 and M7 straps over the die. It is fed
 where its M7 straps cross the chip's M8 straps. SRAM power is 4 mW per
 256x64 and 7 mW per 256x128 at the slow corner, 37 mW per lane.
 
 Clock distribution
 ------------------
 
-core_clk enters at the south edge on the axis of the centre channel, about
-the middle of the edge. A trunk runs up the centre channel to the spine, and
+core_clk enters at the south edge on the axis of the centre channel, 202.88
+um from the west edge. A trunk runs up the centre channel to the spine, and
 branches along the spine go to the clock pins of the four lanes and the
 editor and to the top's registers. The branches are balanced against the
-partitions' own insertion delay. ring_clk enters beside core_clk and feeds
-only the ring nodes and top registers in the spine.
+partitions' own insertion delay. ring_clk enters on the south edge under the
+editor, beside the ring ports, and feeds only the ring halves of the ring
+nodes and the ring reset synchronizer. The top's clock tree has not yet been built, so this is the plan for
+it.
 
 
 Final revision
@@ -892,7 +1093,10 @@ if level 1 takes it, and the service label.
 
 The pair is also pushed when the entry's label count is 0, and the indicator
 then takes the TTL and TC that label A would have. An indicator whose entry
-uses uniform TTL counts as a label for the TTL error.
+uses uniform TTL counts as a label for the TTL error, also when the entry's
+count is 0. A packet samples CONTROL[0] and ENTROPY_SEED in lane cycle 2,
+together with DSCP_TC_MAP, so a register write during traffic reaches every
+label of a packet or none.
 
 The stack then holds up to seven labels, and the header grows to at most
 46 bytes (14 + 4 + 7 x 4). The header bus is 46 bytes wide in both
