@@ -77,8 +77,7 @@
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=review",
-      "+test=registers",
-      "+test=stress +seed=3"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

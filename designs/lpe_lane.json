@@ -48,7 +48,9 @@
       "+test=ecc",
       "+test=review +lane=1",
       "+test=stall +lane=2",
-      "+test=reset +lane=3"
+      "+test=reset +lane=3",
+      "+test=slots +lane=1",
+      "+test=random +case=ecc_bits +lane=2"
     ]
   },
   "spec": "doc/specification.rst",

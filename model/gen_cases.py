@@ -21,6 +21,8 @@ from .lpe_model import CASES, PORTS, Block, Case, run_case, write_case
 
 ALL_LANES = (0, 1, 2, 3)
 FRAME_BYTES = 65
+# 160 frames of 3 beats leave a steady window of over 350 cycles after the bench drops an eighth at each end
+RATE_PACKETS = 160
 TUNNEL = 0
 ADJACENCY = 1
 
@@ -234,6 +236,40 @@ def program_routes(builder, two_levels_only=False):
     return [next_hops + [900 + lane] for lane in ALL_LANES]
 
 
+# a smaller route set for the base rate cases, because every ring frame costs
+# tens of ring cycles in each run that loads the case
+def program_compact_routes(builder, two_levels_only=False):
+    rng = builder.rng
+    builder.register(ALL_LANES, REG_DSCP_TC_MAP, rng.getrandbits(24))
+
+    # indices 7 and 15 differ in one address bit, so an address pin stuck at 1 merges them
+    adjacencies = {7: 0, 15: 1}
+    for index, vlan in adjacencies.items():
+        builder.write(ALL_LANES, index, random_adjacency(rng, vlan=vlan))
+
+    second = {260: (7, 2), 261: (15, 1)}
+    for index, (adjacency, count) in second.items():
+        builder.write(ALL_LANES, index, random_tunnel(rng, ADJACENCY, adjacency, count=count))
+
+    if two_levels_only:
+        first = {5: (TUNNEL, 260, 1), 6: (TUNNEL, 261, 2), 300: (TUNNEL, 260, 0)}
+    else:
+        first = {3: (ADJACENCY, 7, 1), 4: (ADJACENCY, 15, 2), 5: (TUNNEL, 260, 1), 6: (TUNNEL, 261, 2)}
+    for index, (kind, target, count) in first.items():
+        builder.write(ALL_LANES, index, random_tunnel(rng, kind, target, count=count))
+
+    tunnels = list(first)
+    next_hops = [5, 517, 1000, 1023]
+    for i, index in enumerate(next_hops):
+        builder.write(ALL_LANES, index, random_next_hop(rng, tunnels[i % len(tunnels)]))
+
+    # one next hop of its own per lane
+    for lane in ALL_LANES:
+        builder.write([lane], 900 + lane, random_next_hop(rng, tunnels[(lane + 1) % len(tunnels)]))
+
+    return [next_hops + [900 + lane] for lane in ALL_LANES]
+
+
 def rate_traffic(builder, routes, packets, mismatched=()):
     for port in range(PORTS):
         for k in range(packets):
@@ -246,16 +282,17 @@ def rate_traffic(builder, routes, packets, mismatched=()):
 
 def workload():
     builder = Builder("workload", 1)
-    routes = program_routes(builder)
-    rate_traffic(builder, routes, 300)
+    routes = program_compact_routes(builder)
+    rate_traffic(builder, routes, RATE_PACKETS)
     builder.read_counters(("packets", "corrected"), ("frames", "length_mismatch", "tag_mismatch"))
     return builder.case
 
 
 def review():
     builder = Builder("review", 5)
-    routes = program_routes(builder, two_levels_only=True)
-    rate_traffic(builder, routes, 300, mismatched=(40, 41, 150, 299))
+    routes = program_compact_routes(builder, two_levels_only=True)
+    # more than 8 mismatches, so that the tag counters carry into bit 3
+    rate_traffic(builder, routes, RATE_PACKETS, mismatched=(40, 41, 60, 61, 80, 100, 120, 140, 150, RATE_PACKETS - 1))
     builder.read_counters(("packets",), ("frames", "length_mismatch", "tag_mismatch"))
     return builder.case
 
@@ -432,6 +469,8 @@ def errors():
         dict(next_hop=2, stream_length=+7),
         dict(next_hop=1, stream_length=-5),
         dict(next_hop=14, stream_length=+1),
+        dict(next_hop=2, stream_length=-1),
+        dict(next_hop=1, stream_length=+3),
     ]
 
     for port in range(PORTS):
@@ -507,6 +546,48 @@ def ecc():
             builder.packet(port, rng.choice(routes), length=rng.randint(1, 100), ttl=rng.randint(2, 255))
 
     builder.read_counters(("packets", "corrected", "uncorrectable", "invalid", "index_range", "tunnel_depth"), ("frames",))
+    return builder.case
+
+
+def ecc_bits():
+    builder = Builder("ecc_bits", 7)
+    rng = builder.rng
+    builder.register(ALL_LANES, REG_DSCP_TC_MAP, rng.getrandbits(24))
+
+    # every field that reaches the header in use: two labels, pipe TTL and TC, a VLAN tag
+    def tunnel_entry(adjacency, count=2):
+        return random_tunnel(rng, ADJACENCY, adjacency, count=count, ttl_mode=1, tc_mode=1)
+
+    def next_hop_entry(tunnel):
+        return random_next_hop(rng, tunnel, ttl_mode=1, tc_mode=1)
+
+    builder.write(ALL_LANES, 0, random_adjacency(rng, vlan=1))
+    builder.write(ALL_LANES, 0, tunnel_entry(0))
+
+    # each codeword bit flipped once, reserved and check bits included, so that
+    # every single error meets every data bit's correction term
+    routes = []
+    for bit in range(128):
+        builder.inject(ALL_LANES, bit)
+        builder.write(ALL_LANES, 1 + bit, tunnel_entry(0))
+        builder.write(ALL_LANES, 1 + bit, next_hop_entry(1 + bit))
+        routes.append(1 + bit)
+    for bit in range(128):
+        builder.inject(ALL_LANES, bit)
+        builder.write(ALL_LANES, 1 + bit, random_adjacency(rng, vlan=1))
+        builder.write(ALL_LANES, 200 + bit, tunnel_entry(1 + bit, count=1))
+        builder.write(ALL_LANES, 200 + bit, next_hop_entry(200 + bit))
+        routes.append(200 + bit)
+    for bit in range(64):
+        builder.inject(ALL_LANES, bit)
+        builder.write(ALL_LANES, 400 + bit, next_hop_entry(0))
+        routes.append(400 + bit)
+
+    for port in range(PORTS):
+        for next_hop in routes:
+            builder.packet(port, next_hop, length=rng.randint(1, 40))
+
+    builder.read_counters(("packets", "corrected"), ("frames",))
     return builder.case
 
 
@@ -601,6 +682,7 @@ BUILDERS = {
     "ecc": ecc,
     "ring": ring_case,
     "review": review,
+    "ecc_bits": ecc_bits,
 }
 
 

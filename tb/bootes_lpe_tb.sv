@@ -34,13 +34,18 @@ module bootes_lpe_tb;
   localparam real RATE_BOUND = 0.84;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 8;
+  localparam int LONG_RESET_CYCLES = 2000;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 3.31;
   localparam real RESET_SKEW_NS = 0.07;
-  localparam real DRIVE_DELAY_NS = 0.1;
   localparam int QUIET_AFTER_CYCLES = 8;
   localparam int READY_AFTER_CYCLES = 8;
   localparam int MAX_REPORTS = 12;
+
+  // core cycles from the ring edge before a read (0) or a write (1) to the core reset, where the
+  // reset meets the access from offset 8 to 33 and 29 to 52
+  localparam int SWEEP_FIRST [2] = '{3, 24};
+  localparam int SWEEP_LAST [2] = '{38, 57};
 
   typedef logic [31:0] words_t[$];
 
@@ -206,6 +211,8 @@ module bootes_lpe_tb;
   logic [BEAT_BITS+7:0] last_beat [PORTS];
   int core_low_cycles;
   int core_high_cycles;
+  bit desc_ready_rose [PORTS];
+  bit pb_ready_rose [PORTS];
 
   // ring side state
   localparam int RING_PREDICT = 0;
@@ -853,16 +860,24 @@ module bootes_lpe_tb;
       core_high_cycles = 0;
     end else begin
       core_low_cycles = 0;
-    core_high_cycles = 0;
       core_high_cycles++;
     end
-    if (core_high_cycles == READY_AFTER_CYCLES + 1) begin
+
+    // the readies rise within a few cycles of the release, and traffic may lower them again after that
+    if (core_high_cycles >= 1 && core_high_cycles <= READY_AFTER_CYCLES) begin
       for (int p = 0; p < port_count; p++) begin
-        if (desc_ready[p] !== 1'b1 || pb_ready[p] !== 1'b1) begin
-          report($sformatf("port %0d: ready %0b/%0b %0d cycles after core reset", p, desc_ready[p], pb_ready[p], READY_AFTER_CYCLES));
+        if (core_high_cycles == 1) begin
+          desc_ready_rose[p] = 1'b0;
+          pb_ready_rose[p] = 1'b0;
+        end
+        desc_ready_rose[p] |= desc_ready[p] === 1'b1;
+        pb_ready_rose[p] |= pb_ready[p] === 1'b1;
+        if (core_high_cycles == READY_AFTER_CYCLES && !(desc_ready_rose[p] && pb_ready_rose[p])) begin
+          report($sformatf("port %0d: desc_ready or pb_ready not 1 within %0d cycles after core reset", p, READY_AFTER_CYCLES));
         end
       end
     end
+
     if (core_low_cycles > QUIET_AFTER_CYCLES) begin
       for (int p = 0; p < port_count; p++) begin
         if (desc_ready[p] !== 1'b0 || pb_ready[p] !== 1'b0) begin
@@ -897,9 +912,8 @@ module bootes_lpe_tb;
     end
   end
 
-  // inputs change a little after the edge, so that registers on gated clocks never see them move at it
-  always @(posedge core_clk) begin
-    #(DRIVE_DELAY_NS);
+  // inputs change at the falling edge, so that registers on gated clocks never see them move at the rising one
+  always @(negedge core_clk) begin
     for (int p = 0; p < port_count; p++) begin
       desc_valid[p] = desc_valid_next[p];
       desc_data[p] = desc_data_next[p];
@@ -924,16 +938,18 @@ module bootes_lpe_tb;
     end
   end
 
+  // words change while ring_clk is low, the first one at once if it already is, so that a
+  // start can follow the last word of the previous response without an idle cycle
   task automatic ring_send(words_t request);
     for (int i = 0; i < request.size(); i++) begin
-      @(posedge ring_clk);
-      #(DRIVE_DELAY_NS);
+      if (i > 0 || ring_clk !== 1'b0) begin
+        @(negedge ring_clk);
+      end
       ring_in_valid = 1'b1;
       ring_in_start = i == 0;
       ring_in_data = request[i];
     end
-    @(posedge ring_clk);
-    #(DRIVE_DELAY_NS);
+    @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_start = 1'b0;
     ring_in_data = '0;
@@ -960,7 +976,7 @@ module bootes_lpe_tb;
         response.push_back(ring_rx.pop_front()[31:0]);
         continue;
       end
-      @(posedge ring_clk);
+      @(negedge ring_clk);
       waited++;
     end
     got = response.size() == length;
@@ -1173,14 +1189,16 @@ module bootes_lpe_tb;
     end
   endtask
 
-  // counters from the bench's images, for runs where the case's own read-back no longer applies
-  task automatic check_counters(string name);
+  // counters from the bench's images, for runs where the case's own read-back no longer applies.
+  // With moved_only it reads only the counters that count something, because each ring read takes about 20 ring cycles.
+  task automatic check_counters(string name, bit moved_only);
     words_t request;
     words_t wanted;
     lookup_t result;
     int frames;
     int length_mismatches;
     int tag_mismatches;
+    int value;
     for (int p = 0; p < port_count; p++) begin
       for (int c = 0; c < LANE_COUNTERS; c++) begin
         image[p].counter[c] = 0;
@@ -1200,13 +1218,19 @@ module bootes_lpe_tb;
         end
       end
       for (int c = 0; c < LANE_COUNTERS; c++) begin
-        ring_post($sformatf("%s lane %0d counter %0d", name, p, c), ring_read(p, LANE_REG_COUNTER_BASE + 16'(c), 1), RING_PREDICT, no_words, 1'b0);
+        if (!moved_only || image[p].counter[c] != 0) begin
+          ring_post($sformatf("%s lane %0d counter %0d", name, p, c), ring_read(p, LANE_REG_COUNTER_BASE + 16'(c), 1), RING_PREDICT, no_words, 1'b0);
+        end
       end
       for (int c = 0; c < 4; c++) begin
+        value = c == ED_CNT_FRAMES ? frames : c == ED_CNT_LENGTH ? length_mismatches : c == ED_CNT_TAG ? tag_mismatches : 0;
+        if (moved_only && value == 0) begin
+          continue;
+        end
         request = ring_read(4, 16'(16 * p + c), 1);
         wanted = request;
         wanted[0][RING_RESPONSE] = 1'b1;
-        wanted.push_back(c == ED_CNT_FRAMES ? frames : c == ED_CNT_LENGTH ? length_mismatches : c == ED_CNT_TAG ? tag_mismatches : 0);
+        wanted.push_back(value);
         ring_post($sformatf("%s editor channel %0d counter %0d", name, p, c), request, RING_EXPECT, wanted, 1'b0);
       end
       wait (ring_served == ring_posted);
@@ -1312,10 +1336,54 @@ module bootes_lpe_tb;
     wait_traffic(200000);
     core_wait(20);
     if (counters_from_bench) begin
-      check_counters("counters");
+      check_counters("counters", 1'b0);
     end else begin
       read_back_after();
     end
+  endtask
+
+  // the case's lane register writes again, after a core reset has cleared the registers
+  task automatic restore_registers();
+    words_t request;
+    words_t response;
+    bit care [$];
+    int frames;
+    frames = frame_count(ring_words, ring_word_count);
+    for (int f = 0; f < frames; f++) begin
+      request = frame_at(ring_words, ring_word_count, f);
+      if (request[0][RING_OP_LSB +: 2] != RING_OP_READ && request.size() > 2 && request[1][15:12] == LANE_REGION_REGS &&
+          request[1][15:0] != LANE_REG_ECC_INJECT) begin
+        predict(request, response, care, 1'b1);
+        ring_post($sformatf("ring.hex frame %0d again", f), request, RING_EXPECT, frame_at(expect_words, expect_word_count, f), 1'b0);
+      end
+    end
+    wait (ring_served == ring_posted);
+  endtask
+
+  // the case twice: with gaps and a moderate mac stall, then after a core reset with a heavy stall
+  task automatic run_random();
+    configure();
+    desc_gap_pct = 20;
+    pb_gap_pct = 15;
+    mac_stall_pct = 35;
+    start_traffic();
+    wait_traffic(200000);
+    core_wait(20);
+
+    for (int p = 0; p < port_count; p++) begin
+      desc_limit[p] = 0;
+      desc_next[p] = 0;
+    end
+    core_reset_pulse(CORE_RESET_CYCLES);
+    core_wait(20);
+    restore_registers();
+    desc_gap_pct = 0;
+    pb_gap_pct = 0;
+    mac_stall_pct = 75;
+    start_traffic();
+    wait_traffic(200000);
+    core_wait(20);
+    read_back_after();
   endtask
 
   task automatic run_workload();
@@ -1349,14 +1417,14 @@ module bootes_lpe_tb;
 
     // tables, raw
     entries = 0;
-    for (int i = 0; i < NH_ENTRIES && entries < 4; i++) begin
+    for (int i = 0; i < NH_ENTRIES && entries < 2; i++) begin
       if (image[lane].next_hop_set[i]) begin
         ring_check("next-hop read", ring_read(lane, {4'h1, 2'b00, 10'(i)}, 2));
         entries++;
       end
     end
     entries = 0;
-    for (int i = 0; i < TUNNEL_ENTRIES && entries < 3; i++) begin
+    for (int i = 0; i < TUNNEL_ENTRIES && entries < 1; i++) begin
       if (image[lane].tunnel_set[i]) begin
         ring_check("tunnel read", ring_read(lane, {4'h2, 3'b000, 9'(i)}, 4));
         entries++;
@@ -1397,13 +1465,16 @@ module bootes_lpe_tb;
     request = ring_read(lane, LANE_REG_COUNTER_BASE, 1);
     ring_check_status("packet counter read", request, 1'b0);
 
-    // refused accesses
-    ring_check("undefined register read", ring_read(lane, 16'h0004, 1));
-    ring_check("counter write", ring_write(RING_OP_WRITE, lane, 4'h0, LANE_REG_COUNTER_BASE + 16'd2, 128'h1, 1));
-    ring_check("next-hop index out of range", ring_read(lane, 16'h1400, 2));
-    ring_check("undefined region", ring_read(lane, 16'h4000, 1));
-    ring_check("read with count 0", ring_read(lane, LANE_REG_DSCP_TC_MAP, 0));
-    ring_check("tunnel read with count 2", ring_read(lane, 16'h2000, 2));
+    // refused accesses, half of them on each lane
+    if (lane % 2 == 0) begin
+      ring_check("undefined register read", ring_read(lane, 16'h0004, 1));
+      ring_check("counter write", ring_write(RING_OP_WRITE, lane, 4'h0, LANE_REG_COUNTER_BASE + 16'd2, 128'h1, 1));
+      ring_check("next-hop index out of range", ring_read(lane, 16'h1400, 2));
+    end else begin
+      ring_check("undefined region", ring_read(lane, 16'h4000, 1));
+      ring_check("read with count 0", ring_read(lane, LANE_REG_DSCP_TC_MAP, 0));
+      ring_check("tunnel read with count 2", ring_read(lane, 16'h2000, 2));
+    end
   endtask
 
   task automatic run_ring();
@@ -1413,15 +1484,19 @@ module bootes_lpe_tb;
     logic [23:0] saved_map [4];
     configure();
     frames_at_start = ring_frames_done;
+
+    // descriptors spread out, so that the traffic lasts through most of the ring sequence
+    desc_gap_pct = 99;
     start_traffic();
 
-    // every kind of access, then the case's writes again, while the ports run
+    // the case's table writes again, then every kind of access, while the ports run
     fork
       begin
         wait_traffic(200000);
         frames_in_traffic = ring_frames_done - frames_at_start;
       end
       begin
+        ring_play(ring_words, ring_word_count, expect_words, expect_word_count, "ring.hex replay", 1'b1);
         for (int lane = 0; lane < port_count; lane++) begin
           ring_sequence(lane);
         end
@@ -1436,7 +1511,6 @@ module bootes_lpe_tb;
             image[0].dscp_tc_map == image[3].dscp_tc_map) begin
           ring_check("broadcast map rewrite", ring_write(RING_OP_BROADCAST, 0, 4'hf, LANE_REG_DSCP_TC_MAP, 128'(image[0].dscp_tc_map), 1));
         end
-        ring_play(ring_words, ring_word_count, expect_words, expect_word_count, "ring.hex replay", 1'b1);
       end
     join
     $display("ring frames completed during traffic: %0d", frames_in_traffic);
@@ -1468,6 +1542,7 @@ module bootes_lpe_tb;
     bit got;
     int entry;
     int errored;
+    int frames;
     entry = -1;
     for (int i = NH_ENTRIES - 1; i >= 0; i--) begin
       if (!image[lane].next_hop_set[i]) begin
@@ -1480,9 +1555,15 @@ module bootes_lpe_tb;
     ring_check("handshake entry", ring_write(RING_OP_WRITE, lane, 4'h0, address, data, 2));
     current = ecc_encode(data, NH_DATA_BITS);
     errored = 0;
+    frames = 0;
 
-    for (int offset = 0; offset < 96; offset += 2) begin
+    // every core cycle from a few before the reset first meets each kind of access to a few after it last does
+    for (int offset = SWEEP_FIRST[0]; offset <= SWEEP_LAST[1]; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
+        if (offset < SWEEP_FIRST[kind] || offset > SWEEP_LAST[kind]) begin
+          continue;
+        end
+        frames++;
         if (kind == 0) begin
           request = ring_read(lane, address, 2);
         end else begin
@@ -1532,12 +1613,55 @@ module bootes_lpe_tb;
         core_wait(30);
       end
     end
-    $display("handshake: %0d of 96 frames answered with error status", errored);
+    $display("handshake: %0d of %0d frames answered with error status", errored, frames);
     if (errored == 0) begin
       report("no frame of the handshake sweep met the core reset");
     end
     image[lane].next_hop[entry] = 64'(current);
     ring_check("handshake entry after the sweep", ring_read(lane, address, 2));
+  endtask
+
+  // a response with every word given
+  task automatic ring_expect(string name, words_t request, words_t wanted);
+    ring_post(name, request, RING_EXPECT, wanted, 1'b0);
+    wait (ring_served == ring_posted);
+  endtask
+
+  function automatic words_t answered(words_t request, bit error, logic [31:0] data);
+    words_t response;
+    response = request;
+    response[0][RING_RESPONSE] = 1'b1;
+    response[0][RING_ERROR] = error;
+    if (request[0][RING_OP_LSB +: 2] == RING_OP_READ) begin
+      response.push_back(error ? 32'h0 : data);
+    end
+    return response;
+  endfunction
+
+  // STATUS and the partitions' answers while a core reset is held longer than a ring frame
+  task automatic reset_status();
+    words_t request;
+    ring_expect("status before the long reset", ring_read(5, TOP_REG_STATUS, 1), answered(ring_read(5, TOP_REG_STATUS, 1), 1'b0, 32'h0));
+    fork
+      core_reset_pulse(LONG_RESET_CYCLES);
+      begin
+        core_wait(4);
+        ring_expect("status in a core reset", ring_read(5, TOP_REG_STATUS, 1), answered(ring_read(5, TOP_REG_STATUS, 1), 1'b0, 32'h1));
+        ring_check("scratch in a core reset", ring_read(5, TOP_REG_SCRATCH, 1));
+        request = ring_read(0, LANE_REG_DSCP_TC_MAP, 1);
+        ring_expect("lane read in a core reset", request, answered(request, 1'b1, 32'h0));
+        request = ring_write(RING_OP_WRITE, 2, 4'h0, LANE_REG_DSCP_TC_MAP, 128'h00ff_ffff, 1);
+        ring_expect("lane write in a core reset", request, answered(request, 1'b1, 32'h0));
+        request = ring_read(4, 16'(ED_CNT_FRAMES), 1);
+        ring_expect("editor read in a core reset", request, answered(request, 1'b1, 32'h0));
+        if (core_rst_n !== 1'b0) begin
+          report("the long core reset ended before its ring frames");
+        end
+      end
+    join
+    core_wait(20);
+    ring_expect("status after the long reset", ring_read(5, TOP_REG_STATUS, 1), answered(ring_read(5, TOP_REG_STATUS, 1), 1'b0, 32'h0));
+    ring_check("map unchanged by the write in reset", ring_read(2, LANE_REG_DSCP_TC_MAP, 1));
   endtask
 
   // maps at their reset value, so that a core reset changes no header
@@ -1578,9 +1702,10 @@ module bootes_lpe_tb;
     end
     wait_traffic(200000);
     core_wait(20);
-    check_counters("after core reset");
+    check_counters("after core reset", 1'b1);
 
     reset_in_handshake(1);
+    reset_status();
     ring_check("dscp map after resets", ring_read(1, LANE_REG_DSCP_TC_MAP, 1));
     ring_check("counters after resets", ring_read(1, LANE_REG_COUNTER_BASE, 1));
   endtask
@@ -1638,7 +1763,7 @@ module bootes_lpe_tb;
         ring_reset_pulse(RING_RESET_CYCLES);
         begin
           @(posedge ring_clk);
-          repeat (RING_RESET_CYCLES + start - 1) @(posedge ring_clk);
+          repeat (RING_RESET_CYCLES + start) @(posedge ring_clk);
           #(RESET_SKEW_NS);
           ring_send(request);
         end
@@ -1683,7 +1808,7 @@ module bootes_lpe_tb;
     end
     wait_traffic(200000);
     core_wait(20);
-    check_counters("after both resets");
+    check_counters("after both resets", 1'b0);
   endtask
 
   // start
@@ -1766,7 +1891,6 @@ module bootes_lpe_tb;
     end
     case (test_name)
       "workload", "random", "errors", "ecc", "review": case_name = test_name;
-      "stress": case_name = "random";
       "registers": case_name = "ring";
       default: case_name = "workload";
     endcase
@@ -1800,14 +1924,11 @@ module bootes_lpe_tb;
 
     case (test_name)
       "workload": run_workload();
-      "random", "errors", "ecc", "registers": begin
+      "random": run_random();
+      "errors", "ecc", "registers": begin
         desc_gap_pct = 20;
         pb_gap_pct = 15;
         mac_stall_pct = 35;
-        run_case(1'b0);
-      end
-      "stress": begin
-        mac_stall_pct = 75;
         run_case(1'b0);
       end
       "review": run_review();

@@ -517,6 +517,14 @@ module lpe_editor_tb;
     end
     read_data = cfg_rdata;
     error = cfg_error;
+
+    // the answer holds for as long as the request stays up
+    repeat (next_random(15) % 4) begin
+      @(negedge core_clk);
+      if (cfg_ack !== 1'b1 || cfg_rdata !== read_data || cfg_error !== error) begin
+        report($sformatf("cfg access to %04h: answer changed while cfg_req was held", address));
+      end
+    end
     cfg_req = 1'b0;
     while (cfg_ack !== 1'b0) begin
       @(negedge core_clk);
@@ -650,7 +658,33 @@ module lpe_editor_tb;
     mac_stall_pct = 40;
     generate_frames(MAX_FRAMES / 2, 1'b1, 300);
     release_all();
-    wait_done(100000);
+    fork
+      wait_done(100000);
+      read_while_running();
+    join
+  endtask
+
+  // frame counters read while they count, each no lower than the last read
+  task automatic read_while_running();
+    logic [31:0] value;
+    logic [31:0] last [CHANNELS];
+    bit error;
+    int c;
+    int reads;
+    for (int i = 0; i < channel_count; i++) begin
+      last[i] = 0;
+    end
+    reads = 0;
+    while (!all_done()) begin
+      c = reads % channel_count;
+      cfg_access(1'b0, 16'(16 * c + ED_CNT_FRAMES), 32'h0, value, error);
+      if (error || value < last[c] || value > 32'(frames[c])) begin
+        report($sformatf("channel %0d frame counter read %0d (error %0b) after %0d, of %0d frames", c, value, error,
+                         last[c], frames[c]));
+      end
+      last[c] = value;
+      reads++;
+    end
   endtask
 
   // a reset in mid-traffic, then stray beats without sop ahead of the next frames

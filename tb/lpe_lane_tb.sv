@@ -7,7 +7,7 @@ module lpe_lane_tb;
 
   localparam int MAX_PACKETS = 2048;
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_RING_WORDS = 4096;
+  localparam int MAX_RING_WORDS = 8192;
   localparam int LANE_STAGES = 12;
   localparam int DESC_INTERVAL = 3;
   localparam int RESET_CYCLES = 6;
@@ -237,6 +237,14 @@ module lpe_lane_tb;
     end
     read_data = cfg_rdata;
     error = cfg_error;
+
+    // the answer holds for as long as the request stays up
+    repeat (next_random(2) % 4) begin
+      @(negedge core_clk);
+      if (cfg_ack !== 1'b1 || cfg_rdata !== read_data || cfg_error !== error) begin
+        report($sformatf("cfg access to %04h: answer changed while cfg_req was held", address));
+      end
+    end
     cfg_req = 1'b0;
     while (cfg_ack !== 1'b0) begin
       @(negedge core_clk);
@@ -504,6 +512,52 @@ module lpe_lane_tb;
     wait_headers(100000);
   endtask
 
+  // table accesses while lookups take most slots: spare entries written and read back, entries in use read
+  task automatic run_slots();
+    int spare [3];
+    int used [3][$];
+    int accesses;
+    int t;
+    logic [15:0] address;
+    for (int i = 0; i < NH_ENTRIES; i++) begin
+      if (image.next_hop_set[i]) begin
+        used[0].push_back(i);
+      end else begin
+        spare[0] = i;
+      end
+    end
+    for (int i = 0; i < TUNNEL_ENTRIES; i++) begin
+      if (image.tunnel_set[i]) begin
+        used[1].push_back(i);
+      end else begin
+        spare[1] = i;
+      end
+    end
+    for (int i = 0; i < ADJ_ENTRIES; i++) begin
+      if (image.adjacency_set[i]) begin
+        used[2].push_back(i);
+      end else begin
+        spare[2] = i;
+      end
+    end
+
+    desc_limit = packets;
+    accesses = 0;
+    while (hdr_next < packets - 8) begin
+      t = accesses % 3;
+      address = {4'(1 + t), 12'(spare[t])};
+      cfg_check("spare entry", 1'b1, address, {next_random(3), next_random(3), next_random(3), next_random(3)});
+      cfg_check("spare entry", 1'b0, address, '0);
+      cfg_check("entry in use", 1'b0, {4'(1 + t), 12'(used[t][accesses % used[t].size()])}, '0);
+      accesses++;
+    end
+    $display("%0d table accesses during lookups", 3 * accesses);
+    if (accesses < 10) begin
+      report($sformatf("only %0d table accesses overlapped the lookups", 3 * accesses));
+    end
+    wait_headers(20000);
+  endtask
+
   task automatic run_reset();
     logic [127:0] seen;
     bit error;
@@ -578,7 +632,7 @@ module lpe_lane_tb;
       random_state[i] = 32'hc2b2_ae35 ^ (32'(seed) * 32'h0101_0101) ^ (32'(i) << 24) ^ 32'(i + 1);
     end
     case (test_name)
-      "rate", "stall": case_name = "workload";
+      "rate", "stall", "slots": case_name = "workload";
       "reset": case_name = "random";
       default: case_name = test_name;
     endcase
@@ -599,6 +653,7 @@ module lpe_lane_tb;
       "rate": run_rate();
       "stall": run_stall();
       "reset": run_reset();
+      "slots": run_slots();
       default: begin
         desc_gap_pct = 30;
         hdr_stall_pct = 40;

@@ -1,7 +1,7 @@
 diff -ruN a/tb/bootes_lpe_tb.runs b/tb/bootes_lpe_tb.runs
---- a/tb/bootes_lpe_tb.runs
-+++ b/tb/bootes_lpe_tb.runs
-@@ -1,12 +1,12 @@
+--- a/tb/bootes_lpe_tb.runs	2026-12-23 23:40:56.818331564 +0000
++++ b/tb/bootes_lpe_tb.runs	2026-12-23 23:41:03.040943481 +0000
+@@ -1,11 +1,12 @@
 -+test=workload
 ++test=workload +case=final_workload
 ++test=random +case=final_entropy
@@ -18,12 +18,11 @@ diff -ruN a/tb/bootes_lpe_tb.runs b/tb/bootes_lpe_tb.runs
  +test=reset_both +verilator+rand+reset+2 +verilator+seed+7
 -+test=review
 -+test=registers
--+test=stress +seed=3
 ++test=registers +case=final_entropy
 diff -ruN a/tb/bootes_lpe_tb.sv b/tb/bootes_lpe_tb.sv
---- a/tb/bootes_lpe_tb.sv
-+++ b/tb/bootes_lpe_tb.sv
-@@ -1150,6 +1150,13 @@
+--- a/tb/bootes_lpe_tb.sv	2026-12-23 23:40:56.818386126 +0000
++++ b/tb/bootes_lpe_tb.sv	2026-12-23 23:40:56.833005972 +0000
+@@ -1166,6 +1166,13 @@
      for (int p = 0; p < port_count; p++) begin
        first_counted[p] = desc_next[p];
        image[p].core_reset();
@@ -38,8 +37,8 @@ diff -ruN a/tb/bootes_lpe_tb.sv b/tb/bootes_lpe_tb.sv
      @(posedge core_clk);
      #(RESET_SKEW_NS);
 diff -ruN a/tb/lpe_editor_tb.sv b/tb/lpe_editor_tb.sv
---- a/tb/lpe_editor_tb.sv
-+++ b/tb/lpe_editor_tb.sv
+--- a/tb/lpe_editor_tb.sv	2026-12-23 23:40:56.818143271 +0000
++++ b/tb/lpe_editor_tb.sv	2026-12-23 23:40:56.833411162 +0000
 @@ -30,7 +30,7 @@
    localparam int CHANNELS = 4;
    localparam int MAX_FRAMES = 256;
@@ -50,21 +49,23 @@ diff -ruN a/tb/lpe_editor_tb.sv b/tb/lpe_editor_tb.sv
    localparam int RESET_CYCLES = 6;
    localparam real DRIVE_DELAY_NS = 0.1;
 diff -ruN a/tb/lpe_lane_tb.runs b/tb/lpe_lane_tb.runs
---- a/tb/lpe_lane_tb.runs
-+++ b/tb/lpe_lane_tb.runs
-@@ -5,3 +5,8 @@
+--- a/tb/lpe_lane_tb.runs	2026-12-23 23:40:56.818286760 +0000
++++ b/tb/lpe_lane_tb.runs	2026-12-23 23:41:14.661791439 +0000
+@@ -5,5 +5,8 @@
  +test=review +lane=1
  +test=stall +lane=2
  +test=reset +lane=3
+-+test=slots +lane=1
+-+test=random +case=ecc_bits +lane=2
 ++test=rate +case=final_workload +lane=1
 ++test=random +case=final_entropy
 ++test=random +case=final_entropy +lane=3
 ++test=review +case=final_review +lane=2
 ++test=random +case=final_off +lane=1
 diff -ruN a/tb/lpe_lane_tb.sv b/tb/lpe_lane_tb.sv
---- a/tb/lpe_lane_tb.sv
-+++ b/tb/lpe_lane_tb.sv
-@@ -450,9 +450,14 @@
+--- a/tb/lpe_lane_tb.sv	2026-12-23 23:40:56.817885818 +0000
++++ b/tb/lpe_lane_tb.sv	2026-12-23 23:40:56.834181086 +0000
+@@ -458,9 +458,14 @@
    // refused and reserved accesses
    task automatic check_register_map();
      cfg_check("control", 1'b0, LANE_REG_CONTROL, '0);
@@ -81,8 +82,8 @@ diff -ruN a/tb/lpe_lane_tb.sv b/tb/lpe_lane_tb.sv
      cfg_check("undefined register", 1'b0, 16'h0018, '0);
      cfg_check("counter write", 1'b1, LANE_REG_COUNTER_BASE, 128'h5);
 diff -ruN a/tb/lpe_tb_pkg.sv b/tb/lpe_tb_pkg.sv
---- a/tb/lpe_tb_pkg.sv
-+++ b/tb/lpe_tb_pkg.sv
+--- a/tb/lpe_tb_pkg.sv	2026-12-23 23:40:56.817812320 +0000
++++ b/tb/lpe_tb_pkg.sv	2026-12-23 23:40:56.834455872 +0000
 @@ -12,6 +12,7 @@
    localparam int CAUSE_RESERVED_BITS = CNT_RESERVED_BITS;
  
