@@ -3,3 +3,22 @@ lpe_lane,synth-1,synthesis,-58.5,-1491.8,,,,1925.2,,10632
 lpe_editor,synth-1,synthesis,-102.4,-2095.9,,,,5178.8,,33305
 lpe_lane,place-1,placement,35.3,0.0,-3.5,,,2374.4,51.7,12332
 lpe_editor,place-1,placement,118.9,0.0,-8.6,,,6243.7,46.7,38019
+bootes_lpe,synth-1,synthesis,-126.2,-3142.5,,,,2930.9,,19117
+bootes_lpe,place-1,placement,-215.6,,13.4,,,5376.0,84.1,37378
+bootes_lpe,place-2,placement,-74.4,-264.3,14.0,,,5486.6,84.2,38920
+bootes_lpe,place-3,placement,-78.0,-202.1,14.1,,,5368.3,84.1,37748
+bootes_lpe,place-4,placement,27.5,0.0,14.1,,,5426.7,84.2,35774
+lpe_lane,cts-1,clock tree,2.6,0.0,-41.1,,,3403.7,57.3,19131
+lpe_lane,cts-2,clock tree,15.5,0.0,6.1,,,3481.1,57.7,19898
+lpe_lane,route-1,global route,,,,30636,,,,
+lpe_lane,cts-3,clock tree,3.6,0.0,6.0,,,3309.3,56.8,18521
+lpe_lane,route-2,detailed route,36.0,0.0,6.4,0,0,3389.6,57.2,19337
+lpe_lane,route-3,detailed route,35.2,0.0,6.1,0,0,3392.8,57.2,19341
+lpe_lane,gds-1,final,35.2,0.0,6.1,0,0,3392.8,57.2,19341
+lpe_editor,cts-1,clock tree,87.8,0.0,-15.2,,,6519.5,48.8,42098
+lpe_editor,cts-2,clock tree,91.9,0.0,6.0,,,6862.8,51.3,46789
+lpe_editor,route-1,detailed route,130.7,0.0,0.6,0,0,6922.9,51.7,47361
+lpe_editor,gds-1,final,130.7,0.0,0.6,0,0,6922.9,51.7,47361
+lpe_editor,signoff-1,sign-off slack and electrical,145.0,,1.6,,,,,
+lpe_lane,signoff-1,sign-off slack and electrical,39.8,,6.1,,,,,
+lpe_lane,signoff-2,sign-off slack and electrical,39.8,,5.7,,,,,

@@ -7,10 +7,12 @@ export PROJECT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# placed partitions, as hard macros with their slow-corner timing
+# placed partitions, as hard macros with their slow-corner timing; a session of one
+# other corner (CORNER=BC or TC) reads their views of that corner
 PARTITION_VIEWS ?= $(PROJECT_FLOW)/../build/views
+PARTITION_CORNER = $(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),typical,slow))
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lpe_lane.lef $(PARTITION_VIEWS)/lpe_editor.lef
-export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/lpe_lane_slow.lib $(PARTITION_VIEWS)/lpe_editor_slow.lib
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/lpe_lane_$(PARTITION_CORNER).lib $(PARTITION_VIEWS)/lpe_editor_$(PARTITION_CORNER).lib
 
 # floorplan: 8848 sites by 880 rows
 export DIE_AREA = 0 0 480 240
@@ -33,3 +35,6 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/bootes_lpe/west_band.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_FLOW)/bootes_lpe/place_repair.tcl
 export SCAN_CHAINS = {scan_in[10] scan_out[10] core_clk} {scan_in[11] scan_out[11] ring_clk}
+
+# clock tree, routing and GDS
+include $(PROJECT_FLOW)/bootes_lpe/layout.mk

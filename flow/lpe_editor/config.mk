@@ -26,3 +26,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = {scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] core_clk}
 export SCAN_SPLIT_AXIS = y
+
+# The clock tree and the later stages time the slow and the fast corner.
+# Placement above keeps to the slow one.
+ifneq ($(LAYOUT_STAGE),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+endif
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/scripts/cts_post.tcl
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_MAX_SKEW = 25
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Flat timing at the top reads hold inside a partition 4 to 6 ps worse than
+# the partition alone.
+export HOLD_SLACK_MARGIN = 6

@@ -14,12 +14,29 @@ set macro_width 16.72
 set short_y [expr {floor(($core_y1 - 42.0) / 0.048) * 0.048}]
 set tall_y [expr {floor(($core_y1 - 84.0) / 0.048) * 0.048}]
 
-# macros stand in pairs whose pin edges face one read channel (MY turns the pins east);
-# the channel holds the read register, SEC-DED decode and select of both banks
+# The 84 um banks leave only an 18 um strip below them, and no horizontal layer
+# crosses a macro below M5. They stand at the west end, so that no bus has to
+# pass them on its way to the header pins on the east edge.
+set tunnel_channel 20.0
+set adjacency_channel 8.0
 set next_hop_channel 10.0
-set tunnel_channel 12.0
 
+# the tunnel loop (read data, correction, select, address) closes inside its channel,
+# which carries the pins of both banks (MY turns the pins east)
 set x $core_x0
+place_macro -macro_name [lindex $tunnel 0] -location [list $x $tall_y] -orientation MY
+set x [expr {$x + $macro_width + $tunnel_channel}]
+place_macro -macro_name [lindex $tunnel 1] -location [list $x $tall_y] -orientation R0
+set x [expr {$x + $macro_width}]
+
+# The adjacency bank is turned over as well (R180), so its write data pins sit
+# low on its east edge. Upright, the write bus that it shares with the tunnel
+# banks took the short way over the banks' north ends and overflowed there.
+place_macro -macro_name [lindex $adjacency 0] -location [list $x $tall_y] -orientation R180
+set x [expr {$x + $macro_width + $adjacency_channel}]
+
+# next-hop banks in pairs whose pin edges face one read channel, above the
+# contexts and the stack builder in the east part
 place_macro -macro_name [lindex $next_hop 0] -location [list $x $short_y] -orientation MY
 set x [expr {$x + $macro_width + $next_hop_channel}]
 place_macro -macro_name [lindex $next_hop 1] -location [list $x $short_y] -orientation R0
@@ -27,13 +44,3 @@ set x [expr {$x + $macro_width}]
 place_macro -macro_name [lindex $next_hop 2] -location [list $x $short_y] -orientation MY
 set x [expr {$x + $macro_width + $next_hop_channel}]
 place_macro -macro_name [lindex $next_hop 3] -location [list $x $short_y] -orientation R0
-set x [expr {$x + $macro_width}]
-
-# the tunnel loop (read data, correction, select, address) closes inside its channel
-place_macro -macro_name [lindex $tunnel 0] -location [list $x $tall_y] -orientation MY
-set x [expr {$x + $macro_width + $tunnel_channel}]
-place_macro -macro_name [lindex $tunnel 1] -location [list $x $tall_y] -orientation R0
-set x [expr {$x + $macro_width}]
-
-# adjacency pins face the stack builder in the east part
-place_macro -macro_name [lindex $adjacency 0] -location [list $x $tall_y] -orientation MY
