@@ -37,8 +37,9 @@ PIN_SIDES = {
 }
 
 # lane macros from west to east, as placed R0: next-hop banks, tunnel banks, adjacency
-LANE_MACROS = [("fakeram_256x64", "MY"), ("fakeram_256x64", "R0"), ("fakeram_256x64", "MY"), ("fakeram_256x64", "R0"),
-               ("fakeram_256x128", "MY"), ("fakeram_256x128", "R0"), ("fakeram_256x128", "MY")]
+# tall banks at the west end, where the lane's east-west wiring can pass beside them
+LANE_MACROS = [("fakeram_256x128", "MY"), ("fakeram_256x128", "R0"), ("fakeram_256x128", "R180"),
+               ("fakeram_256x64", "MY"), ("fakeram_256x64", "R0"), ("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")]
 TOP_BLOCKS = {"u_lane0": "R0", "u_lane1": "R0", "u_lane2": "MX", "u_lane3": "MX", "u_editor": "R0"}
 TOP_CHAINS = 12
 

@@ -190,3 +190,6 @@ foreach source [dict keys $clocks] {
   }
 }
 close $report
+
+# the scan output buffers came after the grid's connections were made
+global_connect
