@@ -10,3 +10,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# The SRAM views are characterized up to 227 ps of input slew, and an SDC limit
+# cannot name macro pins alone, so every net of the lane is held to that slew.
+set_max_transition 227 [current_design]
