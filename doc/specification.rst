@@ -959,9 +959,13 @@ on the east edge.
      - next-hop channel B, west
 
 Macros without pins between them stand back to back. The row takes 7 x 16.72
-+ 20 + 8 + 10 + 10 = 165.04 um of the 179.82 um core. The tunnel loop closes
-inside the tunnel channel, which holds the read register, decoder and select
-of both tunnel banks. The adjacency bank is turned R180 so that its write
++ 20 + 8 + 10 + 10 = 165.04 um of the 179.82 um core. The tunnel channel is
+reserved for the tunnel banks' pins, and placement puts the loop's read
+register, decoder and select just east of the tall banks. The routed loop
+closes with 91 ps of setup slack at SS, but some of its select wires and the
+next hop's bank select use the 1 um strip between the core and the north
+edge of the outline, which leaves the final revision little routing margin.
+The adjacency bank is turned R180 so that its write
 data pins lie low on its east edge. Upright, the write bus that it shares
 with the tunnel banks took the short way over their north ends and
 overflowed there.

@@ -42,9 +42,8 @@ skew between the top's clock tree and a partition's own.
 Lane
 ====
 
-The descriptor register and the register port of a lane lie below its
-next-hop banks, so the descriptor pins are taken in the western third of the
-spine edge. Those of lanes 1 and 3 then sit about 265 um from the west band.
+The descriptor pins of a lane are taken in the western third of the spine
+edge, below its tunnel and adjacency banks. Those of lanes 1 and 3 then sit about 265 um from the west band.
 The header registers of lanes 0 and 2 stand in the centre channel, about
 215 um from the editor's west edge.
 

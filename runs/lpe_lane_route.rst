@@ -63,7 +63,8 @@ arrangements. Every run below used the tree and hold repair of the flow.
      - 0%
      - 0
 
-With the tall banks at the west end no bus passes them. The last overflow was
+With the tall banks at the west end, only the tunnel loop's select wires and
+the next hop's bank select still run along their north ends. The last overflow was
 the write bus that the three 128-bit banks share: with the adjacency bank
 upright its write pins stand high on its east edge, and the bus took the short
 way along the north ends of the banks, where a 1 um strip lies outside the

@@ -36,7 +36,6 @@ PIN_SIDES = {
     ],
 }
 
-# lane macros from west to east, as placed R0: next-hop banks, tunnel banks, adjacency
 # tall banks at the west end, where the lane's east-west wiring can pass beside them
 LANE_MACROS = [("fakeram_256x128", "MY"), ("fakeram_256x128", "R0"), ("fakeram_256x128", "R180"),
                ("fakeram_256x64", "MY"), ("fakeram_256x64", "R0"), ("fakeram_256x64", "MY"), ("fakeram_256x64", "R0")]

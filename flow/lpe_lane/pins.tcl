@@ -8,8 +8,8 @@ set header [concat [ports_matching {^hdr_(valid|ready|error)$}] [ports_matching 
   [ports_matching {^hdr_pkt_len}] [ports_matching {^hdr_tag}] [ports_matching {^hdr_data}]]
 place_edge_pins $header east M4 2.0 [expr {$height - 2.0}]
 
-# south edge faces the spine: descriptors under the next-hop banks, clock in the middle,
-# the register port under the tunnel and adjacency banks
+# south edge faces the spine: descriptors in the western third, clock in the middle,
+# the register port east of it
 set descriptor [concat [ports_matching {^desc_(valid|ready)$}] [ports_matching {^desc_data}]]
 place_edge_pins $descriptor south M5 4.0 [expr {$middle - 12.0}]
 place_edge_pins [ports_matching {^rst_n$}] south M5 [expr {$middle - 6.0}] [expr {$middle - 6.0}]
