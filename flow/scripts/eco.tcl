@@ -48,7 +48,7 @@ if {![limits_missed] && ![timing_missed]} {
 # Each repair runs only for what missed. The router pads hold that is met but
 # narrow whenever the hold repair runs, which cost a thousand buffers on the lane.
 set block [ord::get_db_block]
-for {set round 1} {$round <= 3 && ([limits_missed] || [timing_missed])} {incr round} {
+for {set round 1} {$round <= 6 && ([limits_missed] || [timing_missed])} {incr round} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
