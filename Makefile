@@ -247,9 +247,9 @@ gds-bootes_lpe: $(BUILD)/bootes_lpe/gds.done
 final-bootes_lpe: $(BUILD)/bootes_lpe/final.done
 
 top_views = $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/views/$(level),.lef _slow.lib _fast.lib))
-top_cts_scripts = $(addprefix flow/scripts/top_,cts_pre.tcl cts_post.tcl clock_balance.tcl report_func.tcl) \
+top_cts_scripts = $(addprefix flow/scripts/top_,cts_pre.tcl cts_post.tcl clock_balance.tcl clock_latency.tcl report_func.tcl) \
 	flow/scripts/report_layout.tcl flow/bootes_lpe/layout.mk tools/clock_tree.tcl tools/repair_settings.tcl \
-	scripts/clock_report.tcl
+	tools/clock_retune.tcl scripts/clock_report.tcl
 top_route_scripts = $(route_scripts) flow/scripts/top_report_func.tcl flow/bootes_lpe/layout.mk
 top_gds_scripts = $(gds_scripts) flow/scripts/top_report_func.tcl flow/bootes_lpe/layout.mk \
 	$(foreach level,$(PARTITIONS),$(BUILD)/views/$(level).gds)
@@ -271,10 +271,10 @@ $(BUILD)/bootes_lpe/cts.sig: $(BUILD)/bootes_lpe/place.done FORCE
 
 $(BUILD)/bootes_lpe/cts.done: $(BUILD)/bootes_lpe/cts.sig
 	$(call late_orfs,bootes_lpe,cts) do-cts CTS_TOOL_TCL=$(CURDIR)/tools/clock_tree.tcl \
-		REPAIR_TOOL_TCL=$(CURDIR)/tools/repair_settings.tcl
-	$(call late_report,bootes_lpe,cts,4_cts) LAYOUT_PARASITICS=placement
-	$(call top_func_report,cts,4_cts) LAYOUT_PARASITICS=placement
-	$(call top_clock_report,bootes_lpe,cts,4_cts,CLOCK_PARASITICS=placement)
+		REPAIR_TOOL_TCL=$(CURDIR)/tools/repair_settings.tcl CLOCK_RETUNE_TCL=$(CURDIR)/tools/clock_retune.tcl
+	$(call late_report,bootes_lpe,cts,4_cts) LAYOUT_PARASITICS=global_routing
+	$(call top_func_report,cts,4_cts) LAYOUT_PARASITICS=global_routing
+	$(call top_clock_report,bootes_lpe,cts,4_cts,CLOCK_PARASITICS=global_routing)
 	cat $(BUILD)/bootes_lpe/cts.txt $(BUILD)/bootes_lpe/cts_func.txt $(BUILD)/bootes_lpe/cts_clock_*.txt \
 		$(BUILD)/bootes_lpe/cts_ring_clock_*.txt
 	touch $@
@@ -310,7 +310,7 @@ $(BUILD)/bootes_lpe/gds.done: $(BUILD)/bootes_lpe/gds.sig
 	touch $@
 
 $(BUILD)/bootes_lpe/final.sig: $(BUILD)/bootes_lpe/gds.done FORCE
-	@$(call signature,$@,$(BUILD)/bootes_lpe/gds.sig flow/scripts/top_clock_balance.tcl scripts/clock_report.tcl,)
+	@$(call signature,$@,$(BUILD)/bootes_lpe/gds.sig $(addprefix flow/scripts/top_,clock_balance.tcl clock_latency.tcl) scripts/clock_report.tcl,)
 
 # tree figures on the extracted layout, and the parasitics that flat timing reads
 $(BUILD)/bootes_lpe/final.done: $(BUILD)/bootes_lpe/final.sig

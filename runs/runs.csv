@@ -22,3 +22,14 @@ lpe_editor,gds-1,final,130.7,0.0,0.6,0,0,6922.9,51.7,47361
 lpe_editor,signoff-1,sign-off slack and electrical,145.0,,1.6,,,,,
 lpe_lane,signoff-1,sign-off slack and electrical,39.8,,6.1,,,,,
 lpe_lane,signoff-2,sign-off slack and electrical,39.8,,5.7,,,,,
+bootes_lpe,cts-1,clock tree,,,6.0,,,6046.8,84.7,48517
+bootes_lpe,cts-2,clock tree,0.7,0.0,6.0,,,5415.4,84.2,41001
+bootes_lpe,route-1,global route,,,,20596,,,,
+bootes_lpe,route-2,global route,,,,1,,,,
+bootes_lpe,route-3,global route,,,,1,,,,
+bootes_lpe,cts-3,clock tree,37.2,0.0,6.0,,,5374.2,84.1,43424
+bootes_lpe,route-4,detailed route,-5.2,-5.2,6.9,1,12674,,,
+bootes_lpe,cts-4,clock tree,-14.4,-14.4,4.9,,,6167.3,84.8,44690
+bootes_lpe,route-5,detailed route,29.6,0.0,6.4,0,0,6364.8,85.0,45502
+bootes_lpe,gds-1,final,29.6,0.0,6.4,0,0,6364.8,85.0,45502
+bootes_lpe,flat-1,flat timing,53.1,0.0,5.0,,,,,

@@ -8,15 +8,6 @@ set_propagated_clock [all_clocks]
 # scan_en constant. At the functional clock those to the ring registers could never meet
 # the crossing bound of one core period, which starts after the port's input delay.
 set_false_path -setup -from [get_ports scan_en]
-estimate_parasitics -placement
-
-# Some 4,000 west band ends need about 50 ps of hold at FF, since their inputs may
-# arrive with the registers' mean clock. The kit's delay cells, which the flow bars
-# with every other *xp* cell, give that in fewer cells than buffers do.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing_helper -max_buffer_percent 50
-detailed_placement
-check_placement -verbose
 
 # nets into the partitions' clock pins
 # The tree's double spacing left global routing one track short where a leaf net meets
@@ -27,6 +18,67 @@ foreach inst [$block getInsts] {
     [[$inst findITerm core_clk] getNet] setNonDefaultRule NULL
   }
 }
-estimate_parasitics -placement
+
+# tree and repairs on global routes
+# On estimated wires the top's registers lay 16 ps apart and the lanes 10 ps early; on
+# global routes the east side was 90 ps late and the lanes 40 ps early, which cost
+# 10,000 hold buffers, most of them in the editor channel.
+set_global_routing_layer_adjustment M2-M7 $::env(GLOBAL_ROUTE_ADJUSTMENT)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+source $::env(CLOCK_RETUNE_TCL)
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# partitions against the top's registers
+# On global routes the top's registers come later than on estimated wires, and the
+# partitions' registers fell up to 75 ps ahead of them at SS. Each partition's clock pin
+# gets buffers in front of it until its registers are within 5 ps of the top's mean.
+source $::env(PROJECT_FLOW)/scripts/top_clock_latency.tcl
+proc partition_offset {inst mean corner} {
+  set pin [get_pins $inst/core_clk]
+  set master [get_property [get_cells $inst] ref_name]
+  set lib [lsearch -inline $::env([string toupper $corner]_LIB_FILES) */${master}_*.lib]
+  set internal [internal_latency $lib core_clk [get_property $pin slew_max]]
+  expr {[pin_latency $pin core_clk $corner] + $internal - $mean}
+}
+
+set mean [mean_clock_arrival core_clk slow]
+foreach inst [lmap cell [get_cells -filter is_macro] {get_full_name $cell}] {
+  set iterm [[$block findInst $inst] findITerm core_clk]
+  lassign [lmap value [list [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]] {expr {$value / 1000.0}}] pin_x pin_y
+  set box [[$block findInst $inst] getBBox]
+  if {abs($pin_y - [$box yMin] / 1000.0) < 1.0} {
+    set location [list $pin_x [expr {$pin_y - 2.0}]]
+  } elseif {abs($pin_y - [$box yMax] / 1000.0) < 1.0} {
+    set location [list $pin_x [expr {$pin_y + 2.0}]]
+  } else {
+    set location [list [expr {$pin_x - 2.0}] $pin_y]
+  }
+  set offset [partition_offset $inst $mean slow]
+  set before $offset
+  set delays {}
+  while {$offset < -5.0 && [llength $delays] < 8} {
+    lappend delays [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $inst/core_clk] \
+      -location $location -buffer_name ${inst}_clock_delay -net_name ${inst}_clock_delay]
+    estimate_parasitics -global_routing
+    set offset [partition_offset $inst $mean slow]
+  }
+  if {[llength $delays] > 0} {
+    set_dont_touch $delays
+  }
+  utl::info FLW 972 [format "%s: %d delay buffers, offset %.1f ps before, %.1f ps after at SS" \
+    $inst [llength $delays] $before $offset]
+}
+
+# Some 4,000 west band ends need about 50 ps of hold at FF, since their inputs may
+# arrive with the registers' mean clock. The kit's delay cells, which the flow bars
+# with every other *xp* cell, give that in fewer cells than buffers do.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing_helper -max_buffer_percent 50
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
