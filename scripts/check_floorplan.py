@@ -272,14 +272,22 @@ def clock_root(iterm, depth=0):
     return None
 
 
-def feeds_chain(net):
-    """Whether a net reaches a scan input, a partition's scan input or a scan output port."""
-    if net is None:
+def feeds_chain(net, depth=0):
+    """Whether a net reaches a scan input, a partition's scan input or a scan output port,
+    also through buffers in series, as repair and hold fixing leave them."""
+    if net is None or depth > 16:
         return False
     if any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
         return True
-    return any(iterm.getMTerm().getName() == "SI" or (iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in"))
-               for iterm in net.getITerms() if iterm.isInputSignal())
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master, pin = iterm.getInst().getMaster(), iterm.getMTerm().getName()
+        if pin == "SI" or (master.isBlock() and pin.startswith("scan_in")):
+            return True
+        if master.getName().startswith(("BUF", "HB")) and any(feeds_chain(out, depth + 1) for out in outputs(iterm.getInst())):
+            return True
+    return False
 
 
 def outputs(inst):
