@@ -33,3 +33,11 @@ bootes_lpe,cts-4,clock tree,-14.4,-14.4,4.9,,,6167.3,84.8,44690
 bootes_lpe,route-5,detailed route,29.6,0.0,6.4,0,0,6364.8,85.0,45502
 bootes_lpe,gds-1,final,29.6,0.0,6.4,0,0,6364.8,85.0,45502
 bootes_lpe,flat-1,flat timing,53.1,0.0,5.0,,,,,
+bootes_lpe,cts-5,clock tree,-16.4,-16.4,5.7,,,6283.5,84.9,46510
+bootes_lpe,route-6,detailed route,-6.9,-6.9,6.4,0,0,6514.6,85.1,48690
+bootes_lpe,gds-2,final,-6.9,-6.9,6.4,0,0,6514.6,85.1,48690
+bootes_lpe,flat-2,flat timing,-6.7,-6.7,5.0,,,,,
+bootes_lpe,cts-6,clock tree,-16.4,-16.4,5.7,,,6283.5,84.9,46510
+bootes_lpe,route-7,detailed route,79.4,0.0,6.3,0,0,6528.4,85.2,48806
+bootes_lpe,gds-3,final,79.4,0.0,6.3,0,0,6528.4,85.2,48806
+bootes_lpe,flat-3,flat timing,66.3,0.0,5.0,,,,,

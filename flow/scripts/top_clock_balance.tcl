@@ -56,6 +56,7 @@ if {[llength $trunk] == 1} {
     [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [latency $trunk_in]]
 }
 
+# On global routes the bound holds for the offset expected once extracted.
 set worst 0.0
 foreach cell [get_cells -filter "is_macro"] {
   set master [get_property $cell ref_name]
@@ -65,9 +66,15 @@ foreach cell [get_cells -filter "is_macro"] {
   set internal [internal_latency $lib $::env(CLOCK_PORT) $slew]
   set arrival [latency $pin]
   set offset [expr {$arrival + $internal - $mean}]
-  set worst [expr {max($worst, abs($offset))}]
-  puts $out [format "partition %s pin_ps %.1f slew_ps %.1f internal_ps %.1f registers_ps %.1f offset_ps %.1f" \
+  set line [format "partition %s pin_ps %.1f slew_ps %.1f internal_ps %.1f registers_ps %.1f offset_ps %.1f" \
     [get_full_name $cell] $arrival $slew $internal [expr {$arrival + $internal}] $offset]
+  if {$::env(CLOCK_PARASITICS) eq "global_routing"} {
+    set upstream [latency [delay_chain_input $pin]]
+    set offset [routed_offset $upstream [expr {$arrival - $upstream}] $internal $mean]
+    append line [format " extracted_offset_ps %.1f" $offset]
+  }
+  set worst [expr {max($worst, abs($offset))}]
+  puts $out $line
 }
 puts $out [format "partition_offset_max_ps %.1f" $worst]
 close $out

@@ -56,3 +56,31 @@ proc top_register_pins {clock} {
   }
   return $pins
 }
+
+# mean latency of the top's own registers in one corner
+proc mean_register_latency {clock corner} {
+  set latencies [lmap pin [top_register_pins $clock] {pin_latency $pin $clock $corner}]
+  expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}
+}
+
+# input of the delay cells in front of a partition's clock pin, or the pin itself
+proc delay_chain_input {pin} {
+  set input $pin
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![string match *_clock_delay* [get_full_name $cell]]} {
+      return $input
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+# Global routes overstate long clock wires. From the tree after the clock-tree step to the
+# extracted layout, the top's registers went from 516.2 to 434.6 ps at SS (0.842), the
+# branches up to the partitions' delay cells kept 0.74 to 0.77 of their delay (0.75 is
+# taken), and the delay cells kept their 17 ps each, so partitions balanced on global
+# routes came out 30 to 38 ps late. This gives a partition's offset expected once extracted.
+proc routed_offset {upstream chain internal mean} {
+  expr {0.75 * $upstream + $chain + $internal - 0.842 * $mean}
+}

@@ -31,19 +31,20 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 
 # partitions against the top's registers
-# On global routes the top's registers come later than on estimated wires, and the
-# partitions' registers fell up to 75 ps ahead of them at SS. Each partition's clock pin
-# gets buffers in front of it until its registers are within 5 ps of the top's mean.
+# Each partition's clock pin gets buffers in front of it until its registers are as near
+# the top's mean as one more buffer can bring them, in the offset expected once extracted.
 source $::env(PROJECT_FLOW)/scripts/top_clock_latency.tcl
 proc partition_offset {inst mean corner} {
   set pin [get_pins $inst/core_clk]
   set master [get_property [get_cells $inst] ref_name]
   set lib [lsearch -inline $::env([string toupper $corner]_LIB_FILES) */${master}_*.lib]
   set internal [internal_latency $lib core_clk [get_property $pin slew_max]]
-  expr {[pin_latency $pin core_clk $corner] + $internal - $mean}
+  set arrival [pin_latency $pin core_clk $corner]
+  set upstream [pin_latency [delay_chain_input $pin] core_clk $corner]
+  routed_offset $upstream [expr {$arrival - $upstream}] $internal $mean
 }
 
-set mean [mean_clock_arrival core_clk slow]
+set mean [mean_register_latency core_clk slow]
 foreach inst [lmap cell [get_cells -filter is_macro] {get_full_name $cell}] {
   set iterm [[$block findInst $inst] findITerm core_clk]
   lassign [lmap value [list [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]] {expr {$value / 1000.0}}] pin_x pin_y
@@ -57,17 +58,20 @@ foreach inst [lmap cell [get_cells -filter is_macro] {get_full_name $cell}] {
   }
   set offset [partition_offset $inst $mean slow]
   set before $offset
+  set step 0.0
   set delays {}
-  while {$offset < -5.0 && [llength $delays] < 8} {
+  while {$offset + $step / 2.0 < 0.0 && [llength $delays] < 8} {
     lappend delays [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $inst/core_clk] \
       -location $location -buffer_name ${inst}_clock_delay -net_name ${inst}_clock_delay]
     estimate_parasitics -global_routing
+    set previous $offset
     set offset [partition_offset $inst $mean slow]
+    set step [expr {$offset - $previous}]
   }
   if {[llength $delays] > 0} {
     set_dont_touch $delays
   }
-  utl::info FLW 972 [format "%s: %d delay buffers, offset %.1f ps before, %.1f ps after at SS" \
+  utl::info FLW 972 [format "%s: %d delay buffers, expected offset when extracted %.1f ps before, %.1f ps after at SS" \
     $inst [llength $delays] $before $offset]
 }
 
@@ -80,5 +84,24 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# partition outputs over the slew limit
+# The editor's view drives its scan_out[0] at 329 ps against the limit of 320 ps, whatever
+# the top hangs on it. The routed ECO buffered that net again in each of its six rounds and
+# lost 57 ps of setup, so nets that only a partition can mend are kept as they are now.
+with_output_to_variable violators {report_check_types -max_slew -violators}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+/\S+)\s} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [get_property $pin direction] eq "output"
+      && [get_property [get_cells -of_objects $pin] is_macro]} {
+    set net [get_nets -of_objects $pin]
+    set_dont_touch $net
+    utl::info FLW 973 "$name is over the slew limit, net [get_full_name $net] kept"
+  }
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
