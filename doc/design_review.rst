@@ -172,5 +172,21 @@ run covers yet is marked open.
      - The proof assumes only that the enable is 0. The seed and writes to
        it are left free, and only the response to a seed read is left out
        of the comparison.
-     - open: the equivalence proof of the final revision against base has
-       not been run
+     - the unit-by-unit proof of the final revision against base
+       (make final-proof), which fails on a copy of the patch without the
+       enable term. Open: the ring node's half of the enable assumption
+       is not proved
+   * - 16
+     - The lane's macros were moved after the plan: global routing with
+       next hop, tunnel and adjacency in data-flow order overflowed by
+       30,636 tracks, so the tall tunnel and adjacency banks now stand at
+       the west end. A review of the change found one tunnel write-data net
+       feeding all seven banks from one buffer at 579 ps of slew, beyond the
+       SRAM views' 227 ps range, and select wires of the tunnel loop in the
+       1 um strip north of the tall banks.
+     - serious
+     - The lane holds every net to 227 ps, which repair now meets on all
+       but one net in that strip (294 ps). Fixing the tunnel select logic
+       beside its channel before placement is the planned cure.
+     - lane routing records (route-3 and the runs after it) and the lane's
+       sign-off electrical check. Open: the one net over its slew limit
