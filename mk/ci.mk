@@ -33,7 +33,7 @@ floorplan-check: layout-build
 	mkdir -p $(BUILD)/ci
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py lpe_lane tests/cases/floorplan/lane_bad.def --strict \
 		> $(BUILD)/ci/floorplan_bad_case.log 2>&1
-	grep -q "FLOORPLAN FAIL lpe_lane: pins/sides, macros/order, supplies, chains/stitched, chains/scan_flops, chains/full_scan$$" \
+	grep -q "FLOORPLAN FAIL lpe_lane: pins/sides, macros/order, supplies, chains/stitched, chains/scan_flops, chains/full_scan, chains/order, chains/end, outputs/buffered$$" \
 		$(BUILD)/ci/floorplan_bad_case.log
 
 floorplan-check-%: place-%

@@ -18,6 +18,7 @@ UTILIZATION_PCT = {"lpe_lane": 55.0, "lpe_editor": 52.0}
 SLVT_PCT = 35.0
 CHANNEL_UM = 12.0
 KEEP_OUT_UM = 35.0
+OUTPUT_BUFFER_UM = 10.0
 
 # pin edges and layers, by interface
 PIN_SIDES = {
@@ -274,7 +275,8 @@ def clock_root(iterm, depth=0):
 
 def feeds_chain(net, depth=0):
     """Whether a net reaches a scan input, a partition's scan input or a scan output port,
-    also through buffers in series, as repair and hold fixing leave them."""
+    also through buffers and inverter pairs in series, as repair and hold fixing leave
+    them. Repair may hang a scan input on a functional inverter pair of the same polarity."""
     if net is None or depth > 16:
         return False
     if any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
@@ -285,7 +287,7 @@ def feeds_chain(net, depth=0):
         master, pin = iterm.getInst().getMaster(), iterm.getMTerm().getName()
         if pin == "SI" or (master.isBlock() and pin.startswith("scan_in")):
             return True
-        if master.getName().startswith(("BUF", "HB")) and any(feeds_chain(out, depth + 1) for out in outputs(iterm.getInst())):
+        if master.getName().startswith(("BUF", "INV", "HB")) and any(feeds_chain(out, depth + 1) for out in outputs(iterm.getInst())):
             return True
     return False
 
@@ -322,14 +324,88 @@ def trace_chain(block, start):
     return flops, None
 
 
+def clock_group(flop):
+    """The clock gate above a flop, or for an ungated flop its own clock net."""
+    net = flop.findITerm("CLK").getNet()
+    own = net.getName() if net else None
+    for _ in range(30):
+        if net is None or net.getBTerms():
+            return own
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return own
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            return inst.getName()
+        upstream = inst.findITerm("A")
+        net = upstream.getNet() if upstream else None
+    return own
+
+
+def center_um(box, dbu):
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def gap_um(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def check_chain_order(report, block, level, dbu, traced):
+    """Flops under one clock gate (or one ungated clock net) are consecutive in a chain,
+    and a chain ends at its flop nearest its scan output, not on a synchronizer's first stage."""
+    split, far = [], []
+    for start, (flops, end) in traced.items():
+        runs = []
+        for flop in flops:
+            group = clock_group(flop)
+            if not runs or runs[-1] != group:
+                runs.append(group)
+        repeated = sorted({group for group in runs if runs.count(group) > 1})
+        if repeated:
+            split.append(f"{start} returns to {len(repeated)} groups, such as {repeated[0]}")
+        if not flops or end is None:
+            continue
+        pin = center_um(block.findBTerm(end).getBBox(), dbu)
+        allowed = [flop for flop in flops if not re.search(r"\.stage1\b", flop.getName())]
+        nearest = min(gap_um(center_um(flop.getBBox(), dbu), pin) for flop in allowed)
+        last = gap_um(center_um(flops[-1].getBBox(), dbu), pin)
+        if last > nearest + 1.0:
+            far.append(f"{start} ends {last:.1f} um from {end}, its nearest flop is {nearest:.1f} um")
+    groups = sum(len({clock_group(flop) for flop in flops}) for flops, _ in traced.values())
+    report.item("chains/order", not split, f"{groups} clock groups, each walked in one run" if not split else "; ".join(split[:3]))
+    report.item("chains/end", not far, f"{len(traced)} chains end at their flop nearest the output" if not far else "; ".join(far[:3]))
+
+
+def check_output_buffers(report, block, level, dbu):
+    """Every output of a partition is driven by a buffer within a few microns of its pin."""
+    unbuffered = []
+    outputs_seen = 0
+    for bterm in block.getBTerms():
+        if bterm.getIoType() != "OUTPUT" or bterm.getNet() is None:
+            continue
+        outputs_seen += 1
+        drivers = [iterm for iterm in bterm.getNet().getITerms() if iterm.isOutputSignal()]
+        pin = center_um(bterm.getBBox(), dbu)
+        if not drivers or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            unbuffered.append(f"{bterm.getName()} has no buffer")
+            continue
+        gap = gap_um(center_um(drivers[0].getInst().getBBox(), dbu), pin)
+        if gap > OUTPUT_BUFFER_UM:
+            unbuffered.append(f"{bterm.getName()} buffer {gap:.1f} um from its pin")
+    report.item("outputs/buffered", not unbuffered and outputs_seen > 0,
+                f"{outputs_seen} outputs, each with a buffer within {OUTPUT_BUFFER_UM} um" if not unbuffered
+                else f"{len(unbuffered)} outputs: " + "; ".join(unbuffered[:3]))
+
+
 def check_chains(report, block, level):
     chains = sorted((bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")),
                     key=lambda name: int(re.search(r"\d+", name)[0]))
     if level == "bootes_lpe":
         report.item("chains/count", len(chains) == TOP_CHAINS, f"{len(chains)} scan inputs, {TOP_CHAINS} planned")
-    on_chain, problems, lengths = set(), [], []
+    on_chain, problems, lengths, traced = set(), [], [], {}
     for start in chains:
         flops, end = trace_chain(block, start)
+        traced[start] = (flops, end)
         wanted = start.replace("scan_in", "scan_out")
         lengths.append(f"{start} {len(flops)}")
         if end != wanted:
@@ -346,6 +422,7 @@ def check_chains(report, block, level):
     report.item("chains/scan_flops", not plain, f"{len(flops)} flops, all scan flops" if not plain else f"{len(plain)} of {len(flops)} flops have no scan input, such as {plain[0]}")
     off = [inst.getName() for inst in flops if inst.getName() not in on_chain]
     report.item("chains/full_scan", not off, f"{len(on_chain)} flops on chains" if not off else f"{len(off)} flops on no chain, such as {', '.join(off[:3])}")
+    return traced
 
 
 def main():
@@ -381,7 +458,10 @@ def main():
     check_macros_legal(report, block, dbu)
     check_supplies(report, block)
     check_layers(report, block, level, settings, dbu)
-    check_chains(report, block, level)
+    traced = check_chains(report, block, level)
+    check_chain_order(report, block, level, dbu, traced)
+    if level != "bootes_lpe":
+        check_output_buffers(report, block, level, dbu)
     return report.finish()
 
 

@@ -4,6 +4,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+
+# chains again, now with the tree's leaves, so that a link crosses branches only
+# where two leaf groups meet
+source $::env(PROJECT_FLOW)/scripts/scan_stitch.tcl
+detailed_placement
 estimate_parasitics -placement
 
 # setup and hold at both corners

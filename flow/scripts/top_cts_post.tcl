@@ -3,6 +3,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
+# chains again, now with the tree's leaves, so that a link crosses branches only
+# where two leaf groups meet
+source $::env(PROJECT_FLOW)/scripts/scan_stitch.tcl
+detailed_placement
+
 # The flow's constraints leave scan_en free, so that hold repair takes in the shift
 # paths. Its setup paths are dropped here and in every later step, since both modes hold
 # scan_en constant. At the functional clock those to the ring registers could never meet
