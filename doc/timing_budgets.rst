@@ -168,6 +168,111 @@ the header register's ``in_ready``. That path is the editor's clock to output
 (about 85 ps with its port buffer) and 210 ps of the top, within the lane's
 400 ps input budget.
 
+Minimum input delays
+====================
+
+Every partition input is driven by a register of the top, so the earliest
+data at the pin follows that register's clock edge. The minimum input delay
+of a partition is the smallest value of
+
+  clock to output of the driving register at FF
+  + smallest wire and buffer delay from it to the pin
+  - offset between that register's clock and the partition's mean clock arrival
+
+where the offset is taken with the early derate (0.95) on the launch clock and
+the late derate (1.05) on the capture clock, on the part of the two clock paths
+that they do not share. An input that a top port drives without a register
+(``scan_en``, ``scan_in`` and the editor's ``mac<i>_ready``) keeps 0, as do the
+top's own ports.
+
+The figures were read from flat timing across the hierarchy (run flat-4, on the
+routed base layouts of flat-3, fast corner, both modes) as the earliest arrival at each
+input group less the partition registers' mean late clock arrival, with the
+derate on the shared clock path given back. The budget is that figure rounded
+down to 5 ps, for the group's worst instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition inputs
+     - Driving register
+     - Clock to output
+     - Wire and buffers
+     - Offset
+     - Shared-path derate
+     - Earliest (worst instance)
+     - Minimum delay
+   * - lane ``desc_*``
+     - west-band skid register
+     - 30.5 ps
+     - 10.7 ps
+     - 39.1 ps
+     - 6.6 ps
+     - 8.8 ps (lane 2)
+     - 5 ps
+   * - lane ``hdr_ready``
+     - top header register
+     - 32.5 ps
+     - 36.8 ps
+     - 39.2 ps
+     - 6.6 ps
+     - 36.6 ps (lane 1)
+     - 35 ps
+   * - lane ``cfg_*``
+     - ring node core half
+     - 28.3 ps
+     - 10.2 ps
+     - 40.3 ps
+     - 6.6 ps
+     - 4.8 ps (lane 1)
+     - 0 ps
+   * - lane ``rst_n``
+     - core reset pipeline
+     - 32.5 ps
+     - 17.1 ps
+     - 44.9 ps
+     - 6.6 ps
+     - 11.4 ps (lane 3)
+     - 10 ps
+   * - editor ``hdr<i>_*``
+     - top header register of lane i
+     - 30.3 ps
+     - 9.4 ps
+     - 44.1 ps
+     - 14.2 ps
+     - 9.8 ps (channel 1)
+     - 5 ps
+   * - editor ``pb<i>_*``
+     - west-band skid register
+     - 36.3 ps
+     - 106.4 ps
+     - 39.9 ps
+     - 6.6 ps
+     - 109.3 ps (channel 3)
+     - 100 ps
+   * - editor ``cfg_*``
+     - ring node core half
+     - 30.0 ps
+     - 7.7 ps
+     - 44.7 ps
+     - 14.2 ps
+     - 7.2 ps
+     - 5 ps
+   * - editor ``rst_n``
+     - core reset pipeline
+     - 37.9 ps
+     - 14.4 ps
+     - 44.5 ps
+     - 14.2 ps
+     - 22.0 ps
+     - 20 ps
+
+The top's layout changes with the outlines, so these figures are checked
+again by flat timing on the new layouts at FF in both modes. Where a top
+register lands closer than its budget assumes, the partition's timing view
+carries the hold requirement at its pin and the top's hold repair pads the
+top's side of the path.
+
 Scan ports
 ==========
 

@@ -22,12 +22,12 @@ load_ff = 10
 
 [[timing.port]]
 name = "hdr*"
-input_ns = [0.0, 0.35]
+input_ns = [0.005, 0.35]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "pb*"
-input_ns = [0.0, 0.45]
+input_ns = [0.1, 0.45]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
@@ -37,12 +37,12 @@ output_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.3]
+input_ns = [0.005, 0.3]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.4]
+input_ns = [0.02, 0.4]
 
 [[timing.port]]
 name = "scan_*"
