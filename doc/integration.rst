@@ -47,7 +47,9 @@ minimum than the block, the chip holds the reset for the longer of the two.
 
 ring_rst_n belongs to the ring master's reset domain. A ring reset abandons
 the frame in flight, which returns no response or a response cut short, and
-the master must discard it. After a core reset, software can read STATUS[0]
+the master must discard it. A write in that frame may or may not have been
+made, so the master sends again every write that got no whole response.
+After a core reset, software can read STATUS[0]
 of the top's registers, which the top node answers at all times, and wait
 for it to read 0 before it accesses the lanes and the editor.
 

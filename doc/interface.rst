@@ -1123,11 +1123,15 @@ Requests that meet
        whole or not at all.
    * - A ring access to the top's registers during a core reset
      - Served normally.
-   * - A ring reset during a partition access
+   * - A ring reset during a ring write to a lane
      - The frame is abandoned with no response, or with a response cut
-       short. The core half finishes a partition access that it has started
-       and drops the answer, so the entry then holds its new value, whole.
-       A request still crossing to the core half at the reset makes no
-       access.
+       short. The write is made once, whole, if its request reaches the
+       lane's register port (cfg_req rises at the lane), and has no effect
+       otherwise. The core half starts no access once the ring reset has
+       reached it, 3 core_clk edges after ring_rst_n falls, so a request can
+       reach the port only within those cycles after the fall. Every access
+       ends its handshake before ring_rst_n rises. The entry or register then
+       holds its new value or its old one. The master cannot tell which case
+       occurred, and sends again every write that got no whole response.
    * - A frame sent while a node serves another
      - Its words are dropped at that node. The master's rules prevent it.

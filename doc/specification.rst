@@ -572,8 +572,10 @@ Ring reset alone
    abandons any access in flight. A response that is leaving a node can be
    cut part-way, so ring_out may show the first words of a frame only. The
    datapath keeps running. A partition access that the core half had
-   already started is finished by the partition, and the entry then holds
-   its new value, whole. After the reset, each node ignores ring words until
+   already started is finished by the partition, once, and the entry then
+   holds its new value, whole. The core half starts no access while the ring
+   reset holds it, so a write whose request had not reached the partition's
+   port has no effect. After the reset, each node ignores ring words until
    the next start word, so a frame that overlaps the reset window has no
    effect.
 

@@ -1710,6 +1710,245 @@ module bootes_lpe_tb;
     ring_check("counters after resets", ring_read(1, LANE_REG_COUNTER_BASE, 1));
   endtask
 
+  // register port of the lane that the write sweep uses
+  localparam int SWEEP_LANE = 1;
+  logic [15:0] port_address;
+  logic [119:0] port_data;
+  bit port_watch;
+  int port_writes;
+  int port_acks;
+  int port_others;
+  real port_first_ns;
+  real port_last_ns;
+  bit port_last_req;
+  bit port_last_ack;
+
+  // the probe reaches inside the design, which the sign-off bench may not, so it is built only
+  // where the file list defines LPE_TB_PORT_PROBE
+`ifdef LPE_TB_PORT_PROBE
+  localparam bit PORT_PROBE = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (port_watch) begin
+      if ($isunknown({dut.u_lane1.cfg_req, dut.u_lane1.cfg_ack})) begin
+        report("lane 1 register port: cfg_req or cfg_ack unknown");
+      end
+      if (dut.u_lane1.cfg_req === 1'b1 && !port_last_req) begin
+        if (dut.u_lane1.cfg_write === 1'b1 && dut.u_lane1.cfg_addr === port_address &&
+            dut.u_lane1.cfg_wdata[119:0] === port_data) begin
+          if (port_writes == 0) begin
+            port_first_ns = $realtime;
+          end
+          port_last_ns = $realtime;
+          port_writes++;
+        end else begin
+          port_others++;
+        end
+      end
+      if (dut.u_lane1.cfg_ack === 1'b1 && !port_last_ack) begin
+        port_acks++;
+      end
+    end
+    port_last_req = dut.u_lane1.cfg_req === 1'b1;
+    port_last_ack = dut.u_lane1.cfg_ack === 1'b1;
+  end
+`else
+  localparam bit PORT_PROBE = 1'b0;
+`endif
+
+  task automatic port_expect(logic [15:0] address, logic [127:0] data);
+    port_address = address;
+    port_data = data[119:0];
+    port_writes = 0;
+    port_acks = 0;
+    port_others = 0;
+  endtask
+
+  // ring cycles from the first word of a request to the first word of its response
+  task automatic ring_turnaround(words_t request, output int cycles);
+    words_t response;
+    bit got;
+    ring_wait(1);
+    ring_rx = {};
+    cycles = 0;
+    fork
+      ring_send(request);
+      begin
+        @(posedge ring_clk);
+        while (ring_rx.size() == 0 && cycles < 100) begin
+          @(negedge ring_clk);
+          cycles++;
+        end
+      end
+    join
+    ring_receive(response_length(request), 100, response, got);
+    if (!got || response[0][RING_RESPONSE] !== 1'b1 || response[0][RING_ERROR] !== 1'b0) begin
+      report($sformatf("ring turnaround: request%s, response%s", words_text(request), words_text(response)));
+    end
+  endtask
+
+  // a tunnel write with the ring reset falling at each ring cycle of its path, and at each core
+  // cycle of the ring cycles in which it can cross to the lane
+  task automatic ring_reset_in_write();
+    logic [15:0] address;
+    logic [127:0] old_data;
+    logic [127:0] new_data;
+    logic [127:0] old_code;
+    logic [127:0] new_code;
+    logic [127:0] stored;
+    words_t request;
+    words_t response;
+    bit got;
+    bit answered;
+    bit reached;
+    string place;
+    int entry;
+    int turnaround;
+    int phases;
+    int trials;
+    int renewed;
+    int late;
+    int repeated;
+    real fall_ns;
+    real latest_ns;
+
+    entry = -1;
+    for (int i = TUNNEL_ENTRIES - 1; i >= 0; i--) begin
+      if (!image[SWEEP_LANE].tunnel_set[i]) begin
+        entry = i;
+        break;
+      end
+    end
+    address = {4'h2, 3'b000, 9'(entry)};
+    old_data = {next_random(13) & 32'h00ff_ffff, next_random(13), next_random(13), next_random(13)};
+    ring_check("sweep entry", ring_write(RING_OP_WRITE, SWEEP_LANE, 4'h0, address, old_data, 4));
+
+    // the write without a reset, seen once at the port
+    new_data = ~old_data & {8'h0, {120{1'b1}}};
+    request = ring_write(RING_OP_WRITE, SWEEP_LANE, 4'h0, address, new_data, 4);
+    port_expect(address, new_data);
+    port_watch = 1'b1;
+    ring_turnaround(request, turnaround);
+    ring_wait(2);
+    port_watch = 1'b0;
+    void'(image[SWEEP_LANE].write(address, new_data));
+    old_data = new_data;
+    if (PORT_PROBE && (port_writes != 1 || port_acks != 1 || port_others != 0)) begin
+      fail_now($sformatf("probe of lane %0d's register port: %0d writes, %0d acknowledges and %0d other requests for one ring write",
+                         SWEEP_LANE, port_writes, port_acks, port_others));
+    end
+    $display("reset sweep: tunnel entry %0d of lane %0d, response %0d ring cycles after the request", entry, SWEEP_LANE, turnaround);
+
+    trials = 0;
+    renewed = 0;
+    late = 0;
+    repeated = 0;
+    latest_ns = 0.0;
+    for (int offset = 0; offset <= turnaround + request.size() + 2; offset++) begin
+      phases = (offset >= request.size() - 3 && offset <= turnaround) ? int'(RING_PERIOD_NS / core_period_ns) : 1;
+      for (int phase = 0; phase < phases; phase++) begin
+        place = $sformatf("reset %0d ring cycles and %0d core cycles after the first word", offset, phase);
+        trials++;
+        new_data = old_data;
+        for (int w = 0; w < 4; w++) begin
+          new_data[32 * w +: 32] ^= next_random(13) | 32'h1;
+        end
+        new_data[127:120] = 8'h0;
+        old_code = image[SWEEP_LANE].tunnel[entry];
+        new_code = ecc_encode(new_data, WIDE_DATA_BITS);
+        request = ring_write(RING_OP_WRITE, SWEEP_LANE, 4'h0, address, new_data, 4);
+
+        // the first word is sampled at the next ring edge, and the reset falls offset edges later
+        ring_wait(1);
+        ring_tolerant = 1'b1;
+        ring_rx = {};
+        port_expect(address, new_data);
+        port_watch = 1'b1;
+        fork
+          ring_send(request);
+          begin
+            repeat (offset + 1) @(posedge ring_clk);
+            #(RESET_SKEW_NS + phase * core_period_ns);
+            ring_rst_n = 1'b0;
+            fall_ns = $realtime;
+            top_scratch = '0;
+            top_scratch_known = 1'b1;
+            #(RING_RESET_CYCLES * RING_PERIOD_NS);
+            if (PORT_PROBE && (port_last_req || port_last_ack)) begin
+              report($sformatf("%s: lane port still busy when ring_rst_n rises", place));
+            end
+            ring_rst_n = 1'b1;
+          end
+        join
+
+        // the master's first start is at the 4th edge after the release
+        ring_wait(4);
+        answered = ring_rx.size() >= request.size() && ring_rx[0][32] && ring_rx[0][RING_RESPONSE] === 1'b1 &&
+                   ring_rx[0][RING_ERROR] === 1'b0;
+        for (int i = 1; answered && i < request.size(); i++) begin
+          answered = !ring_rx[i][32] && ring_rx[i][31:0] === request[i];
+        end
+        ring_rx = {};
+        ring_tolerant = 1'b0;
+        port_watch = 1'b0;
+        reached = port_writes > 0;
+        if (PORT_PROBE && (port_acks != port_writes || port_others != 0)) begin
+          report($sformatf("%s: %0d writes, %0d acknowledges and %0d other requests at the lane's port", place, port_writes,
+                           port_acks, port_others));
+        end
+        if (reached && port_first_ns > fall_ns) begin
+          late++;
+        end
+
+        // the nodes are cleared at the 3rd (4th) ring edge after the fall, and their request takes up to 3 core cycles more
+        if (reached && port_last_ns - fall_ns > latest_ns) begin
+          latest_ns = port_last_ns - fall_ns;
+        end
+        if (reached && port_last_ns > fall_ns + 4 * RING_PERIOD_NS + 3 * core_period_ns) begin
+          report($sformatf("%s: a write reached the lane's port %.1f ns after ring_rst_n fell", place, port_last_ns - fall_ns));
+        end
+        // a write reaches the port once at most
+        if (port_writes > 1) begin
+          repeated++;
+          report($sformatf("%s: the write reached the lane's port %0d times", place, port_writes));
+        end
+
+        // old or new codeword, whole
+        ring_exchange(ring_read(SWEEP_LANE, address, 4), 6, response, got);
+        if (!got || response[0][RING_RESPONSE] !== 1'b1 || response[0][RING_ERROR] !== 1'b0) begin
+          report($sformatf("%s: entry read%s%s", place, words_text(response), got ? "" : " (incomplete)"));
+          continue;
+        end
+        stored = {response[5], response[4], response[3], response[2]};
+        if (stored !== old_code && stored !== new_code) begin
+          report($sformatf("%s: entry %032h is neither the old %032h nor the new %032h", place, stored, old_code, new_code));
+        end else if (answered && stored !== new_code) begin
+          report($sformatf("%s: the write was answered and the entry holds the old value", place));
+        end else if (PORT_PROBE && reached != (stored === new_code)) begin
+          report($sformatf("%s: the write %s the lane's port and the entry holds the %s value", place,
+                           reached ? "reached" : "did not reach", stored === new_code ? "new" : "old"));
+        end
+        if (stored === new_code) begin
+          renewed++;
+          void'(image[SWEEP_LANE].write(address, new_data));
+          old_data = new_data;
+        end
+
+        ring_check(place, ring_read(SWEEP_LANE, LANE_REG_DSCP_TC_MAP, 1));
+      end
+    end
+    if (PORT_PROBE) begin
+      $display("reset sweep: %0d resets, %0d left the new value, %0d reached the port only after ring_rst_n fell, %0d more than once",
+               trials, renewed, late, repeated);
+      $display("reset sweep: last write at the port %.1f ns after ring_rst_n fell", latest_ns);
+    end else begin
+      $display("reset sweep: %0d resets, %0d left the new value, the port probe is not built", trials, renewed);
+    end
+    if (renewed == 0 || renewed == trials) begin
+      report("the reset sweep did not reach both outcomes");
+    end
+  endtask
+
   // frames around a ring reset whose data words decode as commands
   task automatic run_reset_ring();
     logic [127:0] data;
@@ -1777,6 +2016,7 @@ module bootes_lpe_tb;
       ring_tolerant = 1'b0;
       ring_check($sformatf("next frame after start %0d", start), ring_read(0, LANE_REG_DSCP_TC_MAP, 1));
     end
+    ring_reset_in_write();
     for (int lane = 0; lane < port_count; lane++) begin
       ring_check("dscp map unchanged", ring_read(lane, LANE_REG_DSCP_TC_MAP, 1));
     end

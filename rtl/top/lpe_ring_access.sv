@@ -51,7 +51,9 @@ module lpe_ring_access
   logic [CFG_ADDR_BITS-1:0] addr_q;
   logic [DATA_BITS-1:0] data_q;
 
-  assign start = (hs_state == HS_IDLE) && request && !acknowledge && (port_state == PORT_IDLE);
+  // no access starts while this side is held in ring reset, where the request
+  // can stay high for a few cycles and the port would repeat the write
+  assign start = rst_n && (hs_state == HS_IDLE) && request && !acknowledge && (port_state == PORT_IDLE);
   assign launch = start && core_ready;
   assign port_done = (port_state == PORT_REQUEST) && cfg_ack && port_rst_n;
 
