@@ -1,5 +1,18 @@
 FLOW_HOME ?= /opt/orfs/flow
+
+# The final revision is laid out from the patched copy that final-rtl makes, in a
+# build folder of its own, with the base revision's scripts and outlines.
+REVISION ?= base
+ifeq ($(REVISION),final)
+BUILD := $(CURDIR)/build/final/layout
+RTL_DIR := $(CURDIR)/build/final/src/rtl
+ifeq ($(wildcard $(RTL_DIR)/common/lpe_pkg.sv),)
+$(error the final revision's sources are made by 'make final-rtl' first)
+endif
+else
 BUILD := $(CURDIR)/build
+RTL_DIR := rtl
+endif
 LEVELS := lpe_lane lpe_editor bootes_lpe
 PARTITIONS := lpe_lane lpe_editor
 THREADS ?= 4
@@ -17,8 +30,8 @@ abstract: $(addprefix abstract-,$(PARTITIONS))
 pictures: $(addprefix picture-,$(LEVELS))
 
 # sources of each level, packages first
-common_rtl = rtl/common/lpe_pkg.sv $(filter-out rtl/common/lpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-unit_rtl = $(sort $(wildcard rtl/$(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/$(1)/*.sv)))
+common_rtl = $(RTL_DIR)/common/lpe_pkg.sv $(filter-out $(RTL_DIR)/common/lpe_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv)))
+unit_rtl = $(sort $(wildcard $(RTL_DIR)/$(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/$(1)/*.sv)))
 lpe_lane_rtl = $(common_rtl) $(call unit_rtl,lane)
 lpe_editor_rtl = $(common_rtl) $(call unit_rtl,editor)
 bootes_lpe_rtl = $(common_rtl) $(call unit_rtl,lane) $(call unit_rtl,editor) $(call unit_rtl,top)
@@ -40,7 +53,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 floorplan_scripts = $(addprefix flow/scripts/,post_floorplan.tcl query.tcl scan_swap.tcl tapcell.tcl) \
 	$(wildcard flow/$(1)/*.tcl) flow/$(1)/config.mk
-place_scripts = $(addprefix flow/scripts/,scan_stitch.tcl report_placed.tcl) flow/$(1)/config.mk $($(1)_place_scripts)
+place_scripts = $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl report_placed.tcl) flow/$(1)/config.mk $($(1)_place_scripts)
 
 # A stage reruns when the hash of its inputs changes: its signature file is rewritten
 # only then, and its done file depends on the signature alone.
@@ -66,7 +79,7 @@ $(BUILD)/$(1)/synth.sig: FORCE
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sig
 	mkdir -p $(BUILD)/$(1)/synth
 	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth/$(1).v SYNTH_THREADS=$(THREADS) \
-	SYNTH_FILES="$$($(1)_rtl)" SYNTH_INCLUDE=rtl/common SYNTH_BLACKBOXES="$$($(1)_blackboxes)" \
+	SYNTH_FILES="$$($(1)_rtl)" SYNTH_INCLUDE=$(RTL_DIR)/common SYNTH_BLACKBOXES="$$($(1)_blackboxes)" \
 	SYNTH_SDC="$$($(1)_sdc)" SYNTH_SDC_HELPERS=$(SDC_HELPERS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(LEAK_PRICE) \
 	SYNTH_DONT_USE="$(FLOW_DONT_USE) *_R" SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS) $$($(1)_view_libs)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $$($(1)_view_lefs)" \

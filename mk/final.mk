@@ -1,4 +1,4 @@
-FINAL = $(BUILD)/final
+FINAL = $(CURDIR)/build/final
 FINAL_SRC = $(FINAL)/src
 FINAL_PATCHES = eco/final/rtl.patch eco/final/tb.patch
 FINAL_BENCHES = lpe_lane_tb lpe_editor_tb bootes_lpe_tb

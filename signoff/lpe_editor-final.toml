@@ -7,9 +7,9 @@ start = "build/lpe_editor/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [files]
-synth = "build/final/lpe_editor/synth/lpe_editor.v"
-def = "build/final/lpe_editor/final.def"
-gds = "build/final/lpe_editor/final.gds"
+synth = "build/final/layout/lpe_editor/synth/lpe_editor.v"
+def = "build/final/layout/lpe_editor/final.def"
+gds = "build/final/layout/lpe_editor/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,12 +27,12 @@ load_ff = 10
 
 [[timing.port]]
 name = "hdr*"
-input_ns = [0.0, 0.35]
+input_ns = [0.005, 0.35]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "pb*"
-input_ns = [0.0, 0.45]
+input_ns = [0.1, 0.45]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
@@ -42,12 +42,12 @@ output_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.3]
+input_ns = [0.005, 0.3]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.4]
+input_ns = [0.02, 0.4]
 
 [[timing.port]]
 name = "scan_*"

@@ -7,9 +7,9 @@ start = "build/lpe_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [files]
-synth = "build/final/lpe_lane/synth/lpe_lane.v"
-def = "build/final/lpe_lane/final.def"
-gds = "build/final/lpe_lane/final.gds"
+synth = "build/final/layout/lpe_lane/synth/lpe_lane.v"
+def = "build/final/layout/lpe_lane/final.def"
+gds = "build/final/layout/lpe_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,12 +27,12 @@ load_ff = 10
 
 [[timing.port]]
 name = "desc_*"
-input_ns = [0.0, 0.4]
+input_ns = [0.005, 0.4]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "hdr_*"
-input_ns = [0.0, 0.4]
+input_ns = [0.035, 0.4]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
@@ -42,7 +42,7 @@ output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.4]
+input_ns = [0.01, 0.4]
 
 [[timing.port]]
 name = "scan_*"

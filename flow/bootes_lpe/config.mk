@@ -14,13 +14,16 @@ PARTITION_CORNER = $(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lpe_lane.lef $(PARTITION_VIEWS)/lpe_editor.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/lpe_lane_$(PARTITION_CORNER).lib $(PARTITION_VIEWS)/lpe_editor_$(PARTITION_CORNER).lib
 
-# floorplan: 8848 sites by 880 rows
-export DIE_AREA = 0 0 480 240
-export CORE_AREA = 1.08 1.08 478.872 238.68
+# floorplan: 9182 sites by 914 rows
+# The row sum (west band 16, two lanes of 192.78, two channels of 10, the editor's
+# 69.768 and the east band 6) is 497.33 um, and twice the stack height (two lanes of
+# 104.22, a 24 um spine and two 3.78 um margins) 480 um, so the row sets the width.
+export DIE_AREA = 0 0 498 249
+export CORE_AREA = 1.08 1.08 496.908 247.86
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/bootes_lpe/floorplan.tcl
-export KEEPOUT = 445 0 480 35
+export KEEPOUT = 463 0 498 35
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

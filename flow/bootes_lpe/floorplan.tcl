@@ -53,17 +53,27 @@ set editor_pitch 0.192
 set m4_offset 0.012
 set mirrored_offset [expr {2 * $m4_offset - $lane_height}]
 
-# columns west to east: west band, lanes 0 and 2, centre channel, lanes 1 and 3,
-# editor channel, editor, east band
-set west_x [grid_point [expr {$die_x0 + 16.0}] $core_x0 $site_width $m5_pitch 0]
-set east_x [grid_point [expr {$west_x + $lane_width + 10.0}] $core_x0 $site_width $m5_pitch 0]
-set editor_x [grid_point [expr {$die_x1 - 6.0 - $editor_width}] $core_x0 $site_width $site_width $core_x0]
+# Columns west to east: west band, lanes 0 and 2, centre channel, lanes 1 and 3,
+# editor channel, editor, east band. The die is sized from the larger of the row sum
+# and twice the stack height, and the width that the row does not need is shared by
+# the two bands, which are placement regions of the top.
+set west_band 16.0
+set east_band 6.0
+set channel 10.0
+set row_sum [expr {$west_band + 2 * $lane_width + 2 * $channel + $editor_width + $east_band}]
+set spare [expr {($die_x1 - $die_x0 - $row_sum) / 2.0}]
+if {$spare < 0} {
+  utl::error FLW 934 "the row needs [format %.2f $row_sum] um, the die is [expr {$die_x1 - $die_x0}] um wide"
+}
+set west_x [grid_point [expr {$die_x0 + $west_band + $spare}] $core_x0 $site_width $m5_pitch 0]
+set east_x [grid_point [expr {$west_x + $lane_width + $channel}] $core_x0 $site_width $m5_pitch 0]
+set editor_x [grid_point [expr {$die_x1 - $east_band - $spare - $editor_width}] $core_x0 $site_width $site_width $core_x0]
 
-# rows: the south row mirrored so that every lane's south edge faces the spine
-set spine 24.0
-set margin [expr {($die_y1 - $die_y0 - 2 * $lane_height - $spine) / 2.0}]
-set south_y [grid_point [expr {$die_y0 + $margin}] $core_y0 $row_height $m4_pitch $mirrored_offset below]
-set north_y [grid_point [expr {$south_y + $lane_height + $spine}] $core_y0 $row_height $m4_pitch 0]
+# Rows: the south row mirrored so that every lane's south edge faces the spine. Each
+# row keeps the same margin to its die edge, and the height left over goes to the spine.
+set edge_margin 3.78
+set south_y [grid_point [expr {$die_y0 + $edge_margin}] $core_y0 $row_height $m4_pitch $mirrored_offset below]
+set north_y [grid_point [expr {$die_y1 - $edge_margin - $lane_height}] $core_y0 $row_height $m4_pitch 0]
 
 # the editor's top edge lines up with the north row, its bottom clear of the keep-out
 set editor_y [grid_point [expr {$north_y + $lane_height - $editor_height}] $core_y0 $row_height $editor_pitch 0 below]

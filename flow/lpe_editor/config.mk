@@ -7,9 +7,9 @@ export PROJECT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# floorplan: 1330 sites by 696 rows, a row and a strap pitch clear of the pins
-export DIE_AREA = 0 0 73.98 190.08
-export CORE_AREA = 1.08 1.08 72.9 189.0
+# floorplan: 1252 sites by 696 rows, a row and a strap pitch clear of the pins
+export DIE_AREA = 0 0 69.768 190.08
+export CORE_AREA = 1.08 1.08 68.688 189.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/post_floorplan.tcl
@@ -23,7 +23,7 @@ export PDN_TCL = $(PROJECT_FLOW)/lpe_editor/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/post_global_place.tcl
 export SCAN_CHAINS = {scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] core_clk}
 export SCAN_SPLIT_AXIS = y
 
@@ -43,8 +43,12 @@ export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_MAX_SKEW = 25
+# The tall outline gave 59.1 ps of clock slew at SS, against 60 ps at typical,
+# on the long wires between the tree's levels.
+export CTS_BUF_DISTANCE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Flat timing at the top reads hold inside a partition 4 to 6 ps worse than
-# the partition alone.
-export HOLD_SLACK_MARGIN = 6
+# Flat timing at the top read the same hold inside the partitions as each
+# partition alone (lane 5.7 ps both ways at FF), and sign-off read the lane
+# 0.4 ps below the flow's figure, so a small margin covers that difference.
+export HOLD_SLACK_MARGIN = 2

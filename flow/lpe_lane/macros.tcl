@@ -44,3 +44,4 @@ set x [expr {$x + $macro_width}]
 place_macro -macro_name [lindex $next_hop 2] -location [list $x $short_y] -orientation MY
 set x [expr {$x + $macro_width + $next_hop_channel}]
 place_macro -macro_name [lindex $next_hop 3] -location [list $x $short_y] -orientation R0
+
