@@ -25,12 +25,14 @@ foreach bterm [$block getBTerms] {
   }
   set buffer [$driver getInst]
   if {![string match BUF* [[$buffer getMaster] getName]] || $loads > 0} {
-    set inside [odb::dbNet_create $block "[$bterm getName]_internal"]
+    # plain names, since a bus bit inside a name is read back as a bus in the parasitics
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set inside [odb::dbNet_create $block "${name}_port"]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $inside
     }
-    set buffer [odb::dbInst_create $block $buffer_master "[$bterm getName]_buffer"]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_port_buffer"]
     [$buffer findITerm A] connect $inside
     [$buffer findITerm Y] connect $net
     incr added
