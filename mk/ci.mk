@@ -39,10 +39,10 @@ floorplan-check: layout-build
 floorplan-check-%: place-%
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $* $(BUILD)/$*/place.def
 
-# lock, design and bench at every level, and mutants where the bench passes
+# lock, design, bench and coverage (from RTL freeze on) at every level, and mutants where the bench passes
 MUTANT_LEVELS := lpe_lane lpe_editor bootes_lpe
 comma := ,
-bench_checks = lock,design,bench$(if $(filter $(1),$(MUTANT_LEVELS)),$(comma)mutants)
+bench_checks = lock,design,bench,coverage$(if $(filter $(1),$(MUTANT_LEVELS)),$(comma)mutants)
 
 bench-check: $(addprefix bench-check-,$(LEVELS))
 
