@@ -6,7 +6,11 @@ The plan was reviewed before design work began, from the requirements and the
 plan alone. Each finding was worked as a concrete case. The specification
 carries each fix, and no requirement was eased. A second reading of the plan
 and the requirements, in which nothing was run, gave five more cases, which
-follow the first ten.
+follow the first ten. Row 16 records the change of the lane's macro order.
+The changes for RTL freeze (planned sizes, outline sizing from the final
+revision, partition input budgets and chain order) were reviewed from the
+requirements, the changed plan and the first layouts' figures, and gave rows
+17 to 22.
 
 The last column names the testbench runs (top, lane or editor testbench and
 the run's test name), the runs of the final revision (a case whose name
@@ -162,8 +166,9 @@ run covers yet is marked open.
        base RTL freeze. An overrun after the freeze is resolved in logic or
        layout, never in the outline.
      - trial synthesis of the final revision (lane 13,387 and editor 30,741
-       cells) and the floorplan check in CI. Open: the lane and editor
-       outlines are sized at RTL freeze
+       cells), the final revision routed in the frozen outlines (lane
+       54.4%, editor 51.4%, runs lpe_lane-final gds-2 and
+       lpe_editor-final gds-3) and the floorplan check in CI
    * - 15
      - A proof that assumes no ring write to the entropy registers excludes
        seed writes with the enable at 0, which are allowed. A fault that
@@ -185,8 +190,64 @@ run covers yet is marked open.
        SRAM views' 227 ps range, and select wires of the tunnel loop in the
        1 um strip north of the tall banks.
      - serious
-     - The lane holds every net to 227 ps, which repair now meets on all
-       but one net in that strip (294 ps). Fixing the tunnel select logic
-       beside its channel before placement is the planned cure.
+     - The lane holds every net to 227 ps. A routing blockage over the
+       margins north and west of the banks, laid after the power grid,
+       keeps every signal out of the strip where no repeater fits.
      - lane routing records (route-3 and the runs after it) and the lane's
-       sign-off electrical check. Open: the one net over its slew limit
+       sign-off electrical check on gds-3
+   * - 17
+     - The 2:1 die cannot hold the final outlines if the area recovery falls
+       short. Lanes sized to 55% on the first layouts' area are 193.7 um
+       wide and the editor 76 um, so the row needs 505.6 um where a height
+       set by the lanes gives 480 um.
+     - serious
+     - The die width is the larger of the row sum and twice the stack
+       height, and the height half of it. Spare height goes to the spine,
+       spare width to the bands. With the recovery the row came to
+       497.33 um and the die to 498 x 249 um.
+     - area recovery record (runs/area_recovery.rst), the top's floorplan
+       step, which fails on a row longer than the die, and the CI floorplan
+       check
+   * - 18
+     - The top's cell ceiling looked below its own size: 2 x 9,500 = 19,000
+       against 19,117 synthesized.
+     - no fault
+     - None needed. The size check allows 1.5 times the cells figure.
+     - sign-off check size at every level
+   * - 19
+     - Partition minimum budgets taken from the nominal clock offset are
+       optimistic: the 5% derate on about 261 ps of unshared top clock path
+       moves launch and capture at least 13 ps apart at SS.
+     - minor
+     - Offsets are taken with the early derate on the launch clock and the
+       late derate on the capture clock, on the unshared part of the paths.
+     - timing budgets document, section Minimum input delays, and flat
+       timing at FF in both modes on the frozen layouts
+   * - 20
+     - The margin north of the tall banks has no room for a repeater, and
+       barring only the tunnel loop's logic leaves other nets free to route
+       there.
+     - minor
+     - A routing blockage on M1 to M5 over the whole north margin and west
+       of the tall banks.
+     - lane sign-off electrical check
+   * - 21
+     - Chains end wherever the walk ends: the editor's scan_out[0] was
+       driven from deep inside, 407 ps at the top against 320 ps.
+     - minor
+     - Each chain ends at its flop nearest its scan output, and every
+       partition output has a buffer of its own at its pin.
+     - CI floorplan check (chains/end, outputs/buffered), scan shift
+       simulation and the top's electrical check
+   * - 22
+     - A ring reset does not cancel a table write already handed to a lane.
+       The sweep that covers it also found that the core half, held in ring
+       reset with its request still high, launched the same write up to 6
+       times.
+     - minor
+     - The interface document states the outcome (made once if the request
+       reached the lane's port, else no effect; the master repeats every
+       unanswered write), and the core half starts no access while the ring
+       reset holds it.
+     - top testbench reset_ring, 209 resets over the write's path, which
+       fails on the earlier RTL

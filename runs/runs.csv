@@ -41,3 +41,18 @@ bootes_lpe,cts-6,clock tree,-16.4,-16.4,5.7,,,6283.5,84.9,46510
 bootes_lpe,route-7,detailed route,79.4,0.0,6.3,0,0,6528.4,85.2,48806
 bootes_lpe,gds-3,final,79.4,0.0,6.3,0,0,6528.4,85.2,48806
 bootes_lpe,flat-3,flat timing,66.3,0.0,5.0,,,,,
+bootes_lpe,flat-4,flat timing,66.3,0.0,5.0,,,,,
+lpe_lane,route-4,detailed route,36.8,0.0,8.0,0,1,3204.7,53.8,16729
+lpe_lane-final,route-1,detailed route,63.2,0.0,8.7,0,1,3472.6,55.2,18211
+lpe_editor-final,cts-1,clock tree,101.4,0.0,6.7,,,6500.9,48.6,40280
+lpe_editor-final,route-1,detailed route,134.7,0.0,3.1,0,0,6538.7,48.9,40651
+lpe_lane,gds-2,final,42.2,0.0,7.9,0,0,3184.5,52.9,16517
+lpe_lane-final,gds-1,final,45.8,0.0,7.9,0,0,3483.3,54.4,18191
+lpe_editor,gds-2,final,147.1,0.0,6.0,0,0,6166.4,48.6,38172
+lpe_editor-final,gds-1,final,141.2,0.0,6.6,0,0,6466.8,50.9,39834
+lpe_lane,gds-3,final,48.7,0.0,8.1,0,0,3215.6,53.1,16883
+lpe_lane-final,gds-2,final,57.5,0.0,6.4,0,0,3477.6,54.4,18315
+lpe_editor,gds-3,final,144.8,0.0,6.2,0,0,6202.8,49.5,38344
+lpe_editor-final,gds-2,final,143.6,0.0,6.5,0,0,6496.4,51.9,40156
+lpe_editor,gds-4,final,147.9,0.0,0.9,0,0,6136.1,48.8,37887
+lpe_editor-final,gds-3,final,117.7,0.0,7.5,0,0,6465.1,51.4,39881
