@@ -1,4 +1,4 @@
-include = "signoff/bootes_lpe.limits.toml"
+include = ["signoff/bootes_lpe.limits.toml", "signoff/bootes_lpe.feed.toml"]
 design = "designs/bootes_lpe.json"
 
 [files]
