@@ -185,11 +185,13 @@ that they do not share. An input that a top port drives without a register
 (``scan_en``, ``scan_in`` and the editor's ``mac<i>_ready``) keeps 0, as do the
 top's own ports.
 
-The figures were read from flat timing across the hierarchy (run flat-4, on the
-routed base layouts of flat-3, fast corner, both modes) as the earliest arrival at each
-input group less the partition registers' mean late clock arrival, with the
-derate on the shared clock path given back. The budget is that figure rounded
-down to 5 ps, for the group's worst instance.
+The figures were read from flat timing across the hierarchy at the fast
+corner, as the earliest arrival at each input group less the partition
+registers' mean late clock arrival, with the derate on the shared clock path
+given back. They were read twice: on the routed base layouts of flat-3 (run
+flat-4, whose detail the first columns give for the group's worst instance),
+and on the layouts in the frozen outlines and die (run flat-6). The budget is
+the smaller of the two, rounded down to 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +202,8 @@ down to 5 ps, for the group's worst instance.
      - Wire and buffers
      - Offset
      - Shared-path derate
-     - Earliest (worst instance)
+     - Earliest, flat-4
+     - Earliest, flat-6
      - Minimum delay
    * - lane ``desc_*``
      - west-band skid register
@@ -209,6 +212,7 @@ down to 5 ps, for the group's worst instance.
      - 39.1 ps
      - 6.6 ps
      - 8.8 ps (lane 2)
+     - 7.8 ps (lane 2)
      - 5 ps
    * - lane ``hdr_ready``
      - top header register
@@ -217,7 +221,8 @@ down to 5 ps, for the group's worst instance.
      - 39.2 ps
      - 6.6 ps
      - 36.6 ps (lane 1)
-     - 35 ps
+     - 18.3 ps (lane 3)
+     - 15 ps
    * - lane ``cfg_*``
      - ring node core half
      - 28.3 ps
@@ -225,7 +230,8 @@ down to 5 ps, for the group's worst instance.
      - 40.3 ps
      - 6.6 ps
      - 4.8 ps (lane 1)
-     - 0 ps
+     - -7.3 ps (lane 3)
+     - -10 ps
    * - lane ``rst_n``
      - core reset pipeline
      - 32.5 ps
@@ -233,7 +239,8 @@ down to 5 ps, for the group's worst instance.
      - 44.9 ps
      - 6.6 ps
      - 11.4 ps (lane 3)
-     - 10 ps
+     - 2.2 ps (lane 3)
+     - 0 ps
    * - editor ``hdr<i>_*``
      - top header register of lane i
      - 30.3 ps
@@ -241,7 +248,8 @@ down to 5 ps, for the group's worst instance.
      - 44.1 ps
      - 14.2 ps
      - 9.8 ps (channel 1)
-     - 5 ps
+     - 4.9 ps (channel 3)
+     - 0 ps
    * - editor ``pb<i>_*``
      - west-band skid register
      - 36.3 ps
@@ -249,6 +257,7 @@ down to 5 ps, for the group's worst instance.
      - 39.9 ps
      - 6.6 ps
      - 109.3 ps (channel 3)
+     - 111.5 ps (channel 3)
      - 100 ps
    * - editor ``cfg_*``
      - ring node core half
@@ -257,6 +266,7 @@ down to 5 ps, for the group's worst instance.
      - 44.7 ps
      - 14.2 ps
      - 7.2 ps
+     - 9.4 ps
      - 5 ps
    * - editor ``rst_n``
      - core reset pipeline
@@ -265,13 +275,15 @@ down to 5 ps, for the group's worst instance.
      - 44.5 ps
      - 14.2 ps
      - 22.0 ps
+     - 22.3 ps
      - 20 ps
 
-The top's layout changes with the outlines, so these figures are checked
-again by flat timing on the new layouts at FF in both modes. Where a top
-register lands closer than its budget assumes, the partition's timing view
-carries the hold requirement at its pin and the top's hold repair pads the
-top's side of the path.
+A negative minimum delay (the lane's register port) lets data arrive before
+the registers' mean clock, so the lane pads those inputs itself. The top
+moves with every layout, so flat timing at FF in both modes checks the
+budgets on each routed top. The partition's timing view carries the hold
+requirement at each pin, and the top's hold repair pads the top's side of a
+path where its register lands closer than the view allows.
 
 Scan ports
 ==========

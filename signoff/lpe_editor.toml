@@ -22,7 +22,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "hdr*"
-input_ns = [0.005, 0.35]
+input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]

@@ -32,7 +32,7 @@ output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "hdr_*"
-input_ns = [0.035, 0.4]
+input_ns = [0.015, 0.4]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
@@ -42,7 +42,7 @@ output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.01, 0.4]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "scan_*"

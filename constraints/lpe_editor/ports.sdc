@@ -7,7 +7,7 @@ set core [at_mean_arrival core_clk]
 # Earliest arrivals from the top's registers, after the registers' mean clock, at FF.
 # The derivation is in the timing budgets document. The MAC ready inputs and the
 # scan ports come straight from top ports and keep 0.
-set header_min 5
+set header_min 0
 set stream_min 100
 set register_port_min 5
 set reset_min 20

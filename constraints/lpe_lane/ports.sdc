@@ -8,9 +8,9 @@ set core [at_mean_arrival core_clk]
 # The derivation is in the timing budgets document. Scan ports come straight from
 # top ports and keep 0.
 set descriptor_min 5
-set header_ready_min 35
-set register_port_min 0
-set reset_min 10
+set header_ready_min 15
+set register_port_min -10
+set reset_min 0
 
 # descriptors from the west band
 set_input_delay {*}$core -max 400 [get_ports {desc_valid desc_data[*]}]
