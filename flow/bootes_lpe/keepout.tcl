@@ -7,10 +7,12 @@ lassign [lmap value $keepout {expr {round($value * $dbu)}}] keep_x0 keep_y0 keep
 # placement
 odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1
 
-# routing and vias, every layer
+# Routing and vias, every layer, 1 um past the keep-out's open edges, so that no
+# strap or wire ends on its edge.
+set clearance [expr {round(1.0 * $dbu)}]
 foreach layer [$tech getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
-    odb::dbObstruction_create $block $layer $keep_x0 $keep_y0 $keep_x1 $keep_y1
+    odb::dbObstruction_create $block $layer [expr {$keep_x0 - $clearance}] $keep_y0 $keep_x1 [expr {$keep_y1 + $clearance}]
   }
 }
 

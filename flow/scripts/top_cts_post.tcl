@@ -3,11 +3,6 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-# chains again, now with the tree's leaves, so that a link crosses branches only
-# where two leaf groups meet
-source $::env(PROJECT_FLOW)/scripts/scan_stitch.tcl
-detailed_placement
-
 # The flow's constraints leave scan_en free, so that hold repair takes in the shift
 # paths. Its setup paths are dropped here and in every later step, since both modes hold
 # scan_en constant. At the functional clock those to the ring registers could never meet
@@ -32,6 +27,13 @@ set_global_routing_layer_adjustment M2-M7 $::env(GLOBAL_ROUTE_ADJUSTMENT)
 global_route -allow_congestion
 estimate_parasitics -global_routing
 source $::env(CLOCK_RETUNE_TCL)
+
+# Chains again, now with the tree's leaves as the tree stands after its repair, so
+# that a link crosses branches only where two leaf groups meet. The new links are
+# routed before hold repair reads their wires.
+global_route -start_incremental
+source $::env(PROJECT_FLOW)/scripts/scan_stitch.tcl
+global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 
