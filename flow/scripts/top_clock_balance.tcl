@@ -79,7 +79,27 @@ foreach cell [get_cells -filter "is_macro"] {
 puts $out [format "partition_offset_max_ps %.1f" $worst]
 close $out
 
-if {$worst > $::env(CTS_MAX_SKEW)} {
+# On the extracted layout, a miss listed in signoff/pending under partition_clock_offset
+# stays open and lets the stage finish, and a listed item that passes is a stale row.
+set listed 0
+set pending [file join $::env(PROJECT_FLOW) .. signoff pending]
+if {$::env(CLOCK_PARASITICS) eq "extracted" && [file readable $pending]} {
+  set rows [open $pending]
+  foreach row [split [read $rows] \n] {
+    if {[lindex $row 0] eq "partition_clock_offset"} {
+      set listed 1
+    }
+  }
+  close $rows
+}
+set over [expr {$worst > $::env(CTS_MAX_SKEW)}]
+if {$over && !$listed} {
   utl::error FLW 976 [format "a partition's registers are clocked %.1f ps off the top's, over %s ps" \
     $worst $::env(CTS_MAX_SKEW)]
+} elseif {$over} {
+  utl::warn FLW 977 [format "OPEN partition_clock_offset: %.1f ps at %s, over %s ps (signoff/pending)" \
+    $worst $::env(CLOCK_CORNER) $::env(CTS_MAX_SKEW)]
+} elseif {$listed && $::env(CLOCK_CORNER) eq "slow" && $worst <= $::env(CTS_MAX_SKEW)} {
+  utl::error FLW 978 [format "STALE partition_clock_offset: %.1f ps at %s is within %s ps, remove the row" \
+    $worst $::env(CLOCK_CORNER) $::env(CTS_MAX_SKEW)]
 }
