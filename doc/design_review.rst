@@ -167,8 +167,8 @@ run covers yet is marked open.
        layout, never in the outline.
      - trial synthesis of the final revision (lane 13,387 and editor 30,741
        cells), the final revision routed in the frozen outlines (lane
-       54.4%, editor 51.4%, runs lpe_lane-final gds-2 and
-       lpe_editor-final gds-3) and the floorplan check in CI
+       54.4%, editor 51.9%, runs lpe_lane-final gds-3 and
+       lpe_editor-final gds-4) and the floorplan check in CI
    * - 15
      - A proof that assumes no ring write to the entropy registers excludes
        seed writes with the enable at 0, which are allowed. A fault that
@@ -194,7 +194,7 @@ run covers yet is marked open.
        margins north and west of the banks, laid after the power grid,
        keeps every signal out of the strip where no repeater fits.
      - lane routing records (route-3 and the runs after it) and the lane's
-       sign-off electrical check on gds-3
+       sign-off electrical check on gds-4
    * - 17
      - The 2:1 die cannot hold the final outlines if the area recovery falls
        short. Lanes sized to 55% on the first layouts' area are 193.7 um

@@ -766,86 +766,56 @@ have their signal pins on one long edge on M4. The lane's seven macros take
 7,022 um2.
 
 Each outline keeps a margin of 1.08 um (four rows) between its edge and its
-core. The die height gives the lane height: (240 - 24 - 8) / 2 = 104 um for
-two rows of lanes, the 24 um spine and 4 um at the north and south edges,
-which is 104.22 um on the row grid and a core height of 102.06 um. The lane
-width follows from the first placement of the lane (run place-1), which put
-9,488 um2 of instances in the present core, 7,022 um2 of macros and 2,466
-um2 of cells and taps.
+core. The outlines were sized at RTL freeze from the final revision, laid out
+and routed with the base scripts in candidate outlines. The lane keeps the
+height of 104.22 um (102.06 um of core), and its width was set so that the
+routed final revision fills 54 to 55% of the core. The editor keeps its
+190.08 um height, and its width was set for 51 to 52%. The base revision then
+runs lower by the final revision's cells.
 
-.. list-table:: Lane outline
-   :header-rows: 1
-
-   * - Item
-     - um2
-   * - 7 macros
-     - 7,022
-   * - cells and taps, base as placed (place-1)
-     - 2,466
-   * - 15% of the cells for the clock tree, hold buffers and repair
-     - 370
-   * - 8% of the cells for the final revision
-     - 227
-   * - instance area, final (estimate)
-     - 10,085
-   * - core area at 55%
-     - 18,336
-
-At 102.06 um this core is 179.66 um wide, which rounds up to 3,330 sites of
-0.054 um (179.82 um) and a lane of 181.98 x 104.22 um. The editor takes the
-width that remains: 480 - 16 - 2 x 181.98 - 2 x 10 - 6 = 74.04 um, which is
-73.98 um on the site grid. Its height is 240 less the 35 um keep-out, about
-10 um of clearance above it and 5 um at the north edge, which gives 190 um,
-190.08 um on the row grid. The die stays at 480 x 240 um.
-
-.. list-table:: Outlines and measured utilization
+.. list-table:: Outlines at RTL freeze, routed utilization
    :header-rows: 1
 
    * - Level
      - Outline (um)
+     - Area (um2)
      - Core (um2)
-     - Utilization, base
-     - Run
+     - Final revision
+     - Base
+     - Runs
    * - lane
-     - 181.98 x 104.22
-     - 18,352
-     - 51.7% placed
-     - place-1
-   * - lane
-     -
-     -
-     - 54.7% placed, 57.7% after the clock tree and hold repair
-     - lane clock-tree trial, tree rebuilt with the SRAMs on it
+     - 192.78 x 104.22
+     - 20,091.5
+     - 19,455
+     - 54.4%
+     - 53.1%
+     - lpe_lane-final gds-3, lpe_lane gds-4
    * - editor
-     - 73.98 x 190.08
-     - 13,496
-     - 46.7% placed
-     - place-1
-   * - editor
-     -
-     -
-     - 51.7% routed
-     - editor from placement to GDS
+     - 69.768 x 190.08
+     - 13,261.5
+     - 12,908
+     - 51.9%
+     - 49.3%
+     - lpe_editor-final gds-4, lpe_editor gds-5
    * - die
-     - 480 x 240
+     - 498 x 249
+     - 124,002
      -
      -
      -
+     - bootes_lpe gds-7
 
-All lane figures, and the editor's figures before routing, are estimates on
-placement parasitics. The lane's SRAM timing rests on the typical-only view
-with its 10% derate.
+Utilization is the placed instance area (cells, taps and macros, without
+fill) over the core, from the layout report. The trial in the first editor
+outline (73.98 um wide) routed the final revision at 48.9%, and the trial in
+a lane 190.08 um wide at 55.2%, which set the widths.
 
-The lane already misses 55% in base. Its clock tree and hold repair took 3.0
-points (4,717 hold buffers), where the 15% allowance gives 2.0, and most of
-the hold buffers serve scan inputs fed from flops under other clock gates. With the final
-revision's 6.6% more cells, the final lane is estimated at about 56% placed
-and 58.6% after the clock tree in the present outline (estimates from the
-clock-tree trial and the final trial synthesis). The lane outline is
-therefore expected to grow at RTL freeze. The editor is routed at 51.7% in
-base, and with 3.6% more cells the final editor is estimated at about 53.5%,
-also above its 52%. Both outlines stay open until the trial of the final
-revision at freeze sizes them.
+The die is sized from both directions. The row sum is the 16 um west band,
+two lanes, two 10 um channels, the editor and the 6 um east band, 497.33 um.
+The stack height is two lanes, a 24 um spine and two 3.78 um edge margins,
+240 um, whose double is 480 um. The row sets the width, 498 um on the grid,
+and the height is half of it, 249 um. The height left over goes to the spine
+(33.5 um), and the 0.67 um of width left over is shared by the bands.
 
 Arrangement
 -----------

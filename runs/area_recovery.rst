@@ -1,8 +1,9 @@
 Area recovery before the freeze
 ===============================
 
-Runs lpe_lane gds-3, lpe_editor gds-4 and the top's run named in the table,
-against the signed-off partitions of the first pass and the top's gds-3.
+Runs lpe_lane gds-4 and lpe_editor gds-5 (the layouts in the frozen outlines,
+with the budgets re-derived on the frozen top), against the signed-off
+partitions of the first pass, and the top's gds-7 against its gds-3.
 
 The first routed layouts spent 4,080 hold buffers in the lane and 12,825 in
 the editor, by the layout report's count. Two causes made most of them. Scan
@@ -32,7 +33,10 @@ Fixes
 
 Each output of a partition also gained a buffer at its pin (533 in the lane,
 1,104 in the editor), which costs area, and the lane a 40 um tree buffer
-distance.
+distance. The minimum delays were derived first on the layouts of flat-3
+(lane gds-3 and editor gds-4 were built with them: 1,371 and 3,388 hold
+buffers) and again on the frozen top, where four groups arrived earlier, and
+the lower figures cost the lane 238 and the editor 765 hold buffers more.
 
 Results
 -------
@@ -51,17 +55,17 @@ the old core as well.
      - Cell area um2, before / after
      - Utilization, before / after (after, in the old core)
    * - lane (base)
-     - 19,514 / 16,883
-     - 4,080 / 1,371
-     - 3,405.3 / 3,215.6
+     - 19,514 / 17,175
+     - 4,080 / 1,609
+     - 3,405.3 / 3,232.4
      - 57.3% / 53.1% (56.3%)
    * - editor (base)
-     - 47,361 / 37,887
-     - 12,825 / 3,388
-     - 6,922.9 / 6,136.1
-     - 51.7% / 48.8% (46.7%)
+     - 47,361 / 38,652
+     - 12,825 / 4,153
+     - 6,922.9 / 6,200.0
+     - 51.7% / 49.3% (47.2%)
 
-The lane kept 1,371 hold buffers. Of the scan links, those between leaf groups
+The lane kept 1,609 hold buffers. Of the scan links, those between leaf groups
 remain, and the lane's SRAM inputs need about 50 ps of hold at every corner.
 
 The top's figures are in the record of its layout in the frozen die

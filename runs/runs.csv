@@ -56,3 +56,12 @@ lpe_editor,gds-3,final,144.8,0.0,6.2,0,0,6202.8,49.5,38344
 lpe_editor-final,gds-2,final,143.6,0.0,6.5,0,0,6496.4,51.9,40156
 lpe_editor,gds-4,final,147.9,0.0,0.9,0,0,6136.1,48.8,37887
 lpe_editor-final,gds-3,final,117.7,0.0,7.5,0,0,6465.1,51.4,39881
+bootes_lpe,gds-4,final,30.1,0.0,8.9,0,0,6310.0,81.9,47656
+bootes_lpe,flat-5,flat timing,25.2,0.0,6.7,,,,,
+bootes_lpe,gds-5,final,45.6,0.0,7.1,0,0,6632.2,82.1,53325
+bootes_lpe,gds-6,final,69.0,0.0,11.0,0,0,6185.9,81.8,47334
+bootes_lpe,flat-6,flat timing,59.4,0.0,6.7,,,,,
+lpe_lane,gds-4,final,43.4,0.0,5.6,0,0,3232.4,53.1,17175
+lpe_lane-final,gds-3,final,31.8,0.0,7.7,0,0,3485.0,54.4,18425
+lpe_editor,gds-5,final,148.8,0.0,0.1,0,0,6200.0,49.3,38652
+lpe_editor-final,gds-4,final,116.8,0.0,7.9,0,0,6529.8,51.9,40570

@@ -287,7 +287,7 @@ def feeds_chain(net, depth=0):
         master, pin = iterm.getInst().getMaster(), iterm.getMTerm().getName()
         if pin == "SI" or (master.isBlock() and pin.startswith("scan_in")):
             return True
-        if master.getName().startswith(("BUF", "INV", "HB")) and any(feeds_chain(out, depth + 1) for out in outputs(iterm.getInst())):
+        if master.getName().startswith(("BUF", "INV", "CKINV", "HB")) and any(feeds_chain(out, depth + 1) for out in outputs(iterm.getInst())):
             return True
     return False
 
@@ -318,7 +318,7 @@ def trace_chain(block, start):
             elif is_flop(master) and pin == "SI":
                 flops.append(inst)
                 frontier.extend(outputs(inst))
-            elif master.getName().startswith(("BUF", "INV", "HB")):
+            elif master.getName().startswith(("BUF", "INV", "CKINV", "HB")):
                 # scan buffers only, not the flop's own functional inverter
                 frontier.extend(net for net in outputs(inst) if feeds_chain(net))
     return flops, None
