@@ -2,7 +2,7 @@
 bootes-lpe integration notes
 =============================
 
-bootes-lpe is a hard block of 480 x 240 um that sits between the packet
+bootes-lpe is a hard block of 498 x 249 um that sits between the packet
 buffer's egress issue logic on its west edge and four MAC interfaces on its
 east edge. Its register ring and its clock, reset and scan pins are on the
 south edge. The chip sees it through its LEF, Liberty, netlist, SPEF, SDC
@@ -13,17 +13,68 @@ and the timing budgets, reset lengths and floorplan in the specification.
 Outline and keep-out
 ====================
 
-The block's 35 x 35 um south-east corner is a keep-out reserved for the
-die's process and voltage monitor. The block has no cells, wires, power grid
-or pins there on any layer, and the chip places the monitor in it. The block
-uses M1 to M7, and the chip routes over it from M8 upwards.
+The outline, 498 x 249 um (124,002 um2), and the pins were frozen at RTL
+freeze. The block's 35 x 35 um south-east corner (x from 463 to 498 um, y
+from 0 to 35 um) is a keep-out reserved for the die's process and voltage
+monitor. The block has no cells, wires, power grid or pins there on any
+layer, nor within 1 um of its open edges, and the chip places the monitor in
+it. The block uses M1 to M7, and the chip routes over it from M8 upwards.
+
+.. list-table:: Pins, from the routed top (positions along the edge in um,
+   from the south-west corner)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Pins
+     - From
+     - To
+   * - ``desc<i>_*``
+     - west
+     - M4, M6
+     - 392
+     - 41.04
+     - 243.61
+   * - ``pb<i>_*``
+     - west
+     - M4, M6
+     - 1,092
+     - 3.71
+     - 230.22
+   * - ``mac<i>_*``
+     - east
+     - M4
+     - 1,064
+     - 52.86
+     - 240.92
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``
+     - south
+     - M5
+     - 3
+     - 209.68
+     - 214.09
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 24
+     - 210.40
+     - 420.92
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - south
+     - M5
+     - 70
+     - 422.89
+     - 461.92
+
+The supply pins are the M7 straps.
 
 
 Clocks
 ======
 
 core_clk (1.05 GHz, 952 ps) enters at the south edge on the axis of the
-block's centre channel, 202.88 um from the west edge. The chip's clock tree
+block's centre channel, 214.09 um from the west edge. The chip's clock tree
 ends at that pin and is balanced against the block's insertion delay as the
 Liberty view gives it. ring_clk (100 MHz) enters on the south edge under the
 editor, beside the ring ports, and is asynchronous to core_clk. The chip provides no
@@ -119,17 +170,17 @@ Power
 
 The block's top grid has M6 and M7 straps. It is fed where its M7 straps
 cross the chip's M8 straps, which are assumed to run east to west as VDD and
-VSS pairs at a 40 um pitch. That gives 6 pairs over the 240 um height, and
-each M7 strap of the block (8.64 um pitch) takes a via stack at each of its
-6 crossings with an M8 strap of its own net.
+VSS pairs at a 40 um pitch, VDD at 20 um from the block's south edge and
+every 40 um above, each VSS 20 um above its VDD. That gives 6 pairs over the
+249 um height, and each M7 strap of the block (8.64 um pitch) takes a via
+stack at each crossing with an M8 strap of its own net: 344 VDD and 348 VSS
+feed points, listed in the top's sign-off configuration.
 
 The static IR drop limit is 3% of the supply per rail, taken from those
 crossings as ideal sources. Of it, 2% is allowed in the block's top grid
 (from the M8 crossings to the partitions' power pins) and 1% inside each
 partition. The chip's drop above M8 is outside this budget and is the chip's
 own to meet. The SRAMs draw 148 mW at the slow corner over the four lanes.
-The block's full power will come from the activity of the sustained
-workload. It has not been analysed yet, and neither has the IR drop.
 
 
 Timing at the boundary

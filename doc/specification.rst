@@ -821,7 +821,7 @@ Arrangement
 -----------
 
 .. list-table:: Placement in the die (x from the west edge, y from the
-   south edge, in um, from the top placement)
+   south edge, in um, from the routed top gds-7)
    :header-rows: 1
 
    * - Item
@@ -829,53 +829,53 @@ Arrangement
      - y
      - Orientation
    * - west band
-     - 0 to 15.98
-     - 0 to 240
-     -
+     - 0 to 16.42
+     - 0 to 249
+     - 
    * - lane 0 (north-west)
-     - 15.98 to 197.96
-     - 131.76 to 235.98
+     - 16.42 to 209.20
+     - 140.40 to 244.62
      - R0
    * - lane 1 (north-east)
-     - 207.79 to 389.77
-     - 131.76 to 235.98
+     - 219.02 to 411.80
+     - 140.40 to 244.62
      - R0
    * - lane 2 (south-west)
-     - 15.98 to 197.96
+     - 16.42 to 209.20
      - 2.70 to 106.92
      - MX
    * - lane 3 (south-east)
-     - 207.79 to 389.77
+     - 219.02 to 411.80
      - 2.70 to 106.92
      - MX
    * - centre channel
-     - 197.96 to 207.79
-     - 0 to 240
-     -
+     - 209.20 to 219.02
+     - 0 to 249
+     - 
    * - spine
-     - 15.98 to 389.77
-     - 106.92 to 131.76
-     -
+     - 16.42 to 411.80
+     - 106.92 to 140.40
+     - 
    * - editor channel
-     - 389.77 to 400.03
-     - 0 to 240
-     -
+     - 411.80 to 421.90
+     - 0 to 249
+     - 
    * - editor
-     - 400.03 to 474.01
-     - 43.20 to 233.28
+     - 421.90 to 491.67
+     - 51.84 to 241.92
      - R0
    * - east band
-     - 474.01 to 480
-     - 35 to 240
-     -
+     - 491.67 to 498
+     - 35 to 249
+     - 
    * - keep-out
-     - 445 to 480
+     - 463 to 498
      - 0 to 35
-     -
+     - 
 
 Each partition is placed on the placement grid with its pins on the top's
 routing tracks, which moves it by up to 0.3 um from the round figures. The
-centre channel is 9.83 um and the editor channel 10.26 um wide, within the
+centre channel is 9.83 um and the editor channel 10.10 um wide, within the
 12 um limit for plain channels. The west band, the east band and the spine
 are placement regions of the top, not plain channels. The spine holds the
 ring nodes, the dispatch logic and the clock trunk. The data flops of the
@@ -883,8 +883,40 @@ west band's skid buffers are placed in the row nearest their pins and fixed
 there before global placement, because timing-driven placement otherwise
 pulls them toward the editor. The keep-out, which is reserved for the die's
 process and voltage monitor, blocks placement, routing and the power grid on
-all layers, and no pin lies on its edges. The editor stands 8.2 um above
+all layers, and no pin lies on its edges. The editor stands 16.84 um above
 it.
+
+.. list-table:: Cell density of the top's regions (cells over the region's
+   area, without fill, from the routed top gds-7)
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Cells
+     - Density
+   * - west band
+     - 3,785
+     - 15,603
+     - 56.8%
+   * - spine
+     - 13,238
+     - 17,153
+     - 17.6%
+   * - east band
+     - 1,110
+     - 4,353
+     - 29.0%
+   * - centre channel
+     - 2,425
+     - 1,027
+     - 6.4%
+   * - editor channel
+     - 2,492
+     - 8,054
+     - 43.0%
+
+The west band is the fullest, since it holds the skid registers of every
+input and the delay cells that their hold at FF needs.
 
 North lanes are placed R0 and south lanes MX, so the south edge of each lane
 faces the spine. Inside a lane (described here as placed R0), the seven

@@ -17,15 +17,15 @@ lpe_lane,bench_cycles,712
 lpe_lane,bench_lane_contexts,12
 lpe_lane,bench_lane_cycles_per_descriptor,3
 lpe_lane,bench_lane_latency_cycles,12
-lpe_lane,cell_area_um2,3405.29
-lpe_lane,core_area_um2,18352.4
-lpe_lane,die_area_um2,18966
+lpe_lane,cell_area_um2,3232.36
+lpe_lane,core_area_um2,19454.7
+lpe_lane,die_area_um2,20091.5
 lpe_lane,excepted_endpoints,0
 lpe_lane,exceptions,2
-lpe_lane,hold_slack_ns,0.005275
+lpe_lane,hold_slack_ns,0.005215
 lpe_lane,period_ns,0.952
-lpe_lane,power_mw,61.0884
-lpe_lane,setup_slack_ns,0.034274
+lpe_lane,power_mw,61.179
+lpe_lane,setup_slack_ns,0.05595
 lpe_lane,synth_cells,12435
 lpe_lane,timed_endpoints,23968
-lpe_lane,wire_length_um,207738
+lpe_lane,wire_length_um,220189
