@@ -74,6 +74,27 @@ foreach inst [lmap cell [get_cells -filter is_macro] {get_full_name $cell}] {
     set previous $offset
     set offset [partition_offset $inst $mean slow]
     set step [expr {$offset - $previous}]
+
+    # The first buffer goes in whenever the partition is early. It comes out again
+    # if the partition was nearer the mean without it (the editor: -4.4 ps, then
+    # +13.3 ps expected and +26.6 ps once extracted).
+    if {abs($offset) > abs($previous)} {
+      set buffer [$block findInst [get_full_name [lindex $delays end]]]
+      set delays [lrange $delays 0 end-1]
+      set upstream [[$buffer findITerm A] getNet]
+      set downstream [[$buffer findITerm Y] getNet]
+      foreach load [$downstream getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $upstream
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $downstream
+      estimate_parasitics -global_routing
+      set offset [partition_offset $inst $mean slow]
+      break
+    }
   }
   if {[llength $delays] > 0} {
     set_dont_touch $delays
