@@ -174,7 +174,8 @@ VSS pairs at a 40 um pitch, VDD at 20 um from the block's south edge and
 every 40 um above, each VSS 20 um above its VDD. That gives 6 pairs over the
 249 um height, and each M7 strap of the block (8.64 um pitch) takes a via
 stack at each crossing with an M8 strap of its own net: 344 VDD and 348 VSS
-feed points, listed in the top's sign-off configuration.
+feed points on the routed top (gds-8), listed in the top's sign-off
+configuration.
 
 The static IR drop limit is 3% of the supply per rail, taken from those
 crossings as ideal sources. Of it, 2% is allowed in the block's top grid

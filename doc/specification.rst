@@ -803,7 +803,7 @@ runs lower by the final revision's cells.
      -
      -
      -
-     - bootes_lpe gds-7
+     - bootes_lpe gds-8
 
 Utilization is the placed instance area (cells, taps and macros, without
 fill) over the core, from the layout report. The trial in the first editor
@@ -821,7 +821,7 @@ Arrangement
 -----------
 
 .. list-table:: Placement in the die (x from the west edge, y from the
-   south edge, in um, from the routed top gds-7)
+   south edge, in um, from the routed top gds-8)
    :header-rows: 1
 
    * - Item
@@ -887,7 +887,7 @@ all layers, and no pin lies on its edges. The editor stands 16.84 um above
 it.
 
 .. list-table:: Cell density of the top's regions (cells over the region's
-   area, without fill, from the routed top gds-7)
+   area, without fill, from the routed top gds-8)
    :header-rows: 1
 
    * - Region
@@ -896,24 +896,24 @@ it.
      - Density
    * - west band
      - 3,785
-     - 15,603
-     - 56.8%
+     - 14,844
+     - 54.7%
    * - spine
      - 13,238
-     - 17,153
-     - 17.6%
+     - 17,957
+     - 18.3%
    * - east band
      - 1,110
-     - 4,353
-     - 29.0%
+     - 3,404
+     - 23.0%
    * - centre channel
      - 2,425
-     - 1,027
-     - 6.4%
+     - 963
+     - 5.7%
    * - editor channel
      - 2,492
-     - 8,054
-     - 43.0%
+     - 8,086
+     - 43.2%
 
 The west band is the fullest, since it holds the skid registers of every
 input and the delay cells that their hold at FF needs.

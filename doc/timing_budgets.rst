@@ -281,7 +281,9 @@ the smaller of the two, rounded down to 5 ps.
 A negative minimum delay (the lane's register port) lets data arrive before
 the registers' mean clock, so the lane pads those inputs itself. The top
 moves with every layout, so flat timing at FF in both modes checks the
-budgets on each routed top. The partition's timing view carries the hold
+budgets on each routed top. On the frozen top (gds-8, run flat-8) two groups
+arrive earlier than their budget, lane 2's descriptors at -1.7 ps and the
+editor's channel 3 stream at 93.8 ps, and hold is still met there. The partition's timing view carries the hold
 requirement at each pin, and the top's hold repair pads the top's side of a
 path where its register lands closer than the view allows.
 

@@ -3,7 +3,7 @@ Area recovery before the freeze
 
 Runs lpe_lane gds-4 and lpe_editor gds-5 (the layouts in the frozen outlines,
 with the budgets re-derived on the frozen top), against the signed-off
-partitions of the first pass, and the top's gds-7 against its gds-3.
+partitions of the first pass, and the top's gds-8 against its gds-3.
 
 The first routed layouts spent 4,080 hold buffers in the lane and 12,825 in
 the editor, by the layout report's count. Two causes made most of them. Scan

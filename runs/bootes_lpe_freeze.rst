@@ -1,7 +1,7 @@
 Top in the frozen die
 =====================
 
-Runs bootes_lpe gds-4 to gds-7 and flat-5 to flat-7, on the partitions in
+Runs bootes_lpe gds-4 to gds-8 and flat-5 to flat-8, on the partitions in
 their frozen outlines (lane 192.78 x 104.22 um, editor 69.768 x 190.08 um)
 and the die of 498 x 249 um.
 
@@ -34,6 +34,13 @@ earlier than the budgets derived on the first pass (lane register port -7.3
 ps, reset 2.2, hdr_ready 18.3, editor headers 4.9). The budgets were derived
 again from the smaller figure of the two layouts, the partitions laid out
 again, and the top with them (gds-7).
+
+gds-7 clocked the editor's registers 26.6 ps after the top's own at SS, over
+the 25 ps bound of the final stage's clock check. The balancing loop had put
+one delay buffer in front of the editor although it was only 4.4 ps early,
+and the buffer overshot. The loop now takes a buffer out again when the
+partition was nearer the mean without it, and gds-8 has the partitions
+within 20.1 ps at SS and 13.6 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -85,16 +92,24 @@ again, and the top with them (gds-7).
      - 49,040
      - 12,935
      - 26.6 ps
+     - editor clock late
+   * - gds-8
+     - 33.6
+     - 33.6
+     - 8.0
+     - 48,140
+     - 11,531
+     - 20.1 ps
      - frozen layout
 
 Every run routed with no overflow and no router violation. The floorplan and
-scan check passes on gds-7's routed DEF: 12 chains, 118 clock groups each
-walked in one run, every chain ending at its flop nearest its output, the
-keep-out empty, channels within 12 um.
+scan check passes on gds-8's routed DEF: 12 chains, each clock group walked
+in one run, every chain ending at its flop nearest its output, the keep-out
+empty, channels within 12 um.
 
-Of gds-7's 12,935 hold buffers, 9,546 lead to the D input of a top register
+Of gds-8's 11,531 hold buffers, 9,088 lead to the D input of a top register
 (mostly the west band's skid registers, whose inputs come from top ports with
-the locked minimum delay of 0) and 3,282 to an output port (the MAC streams,
+the locked minimum delay of 0) and 2,338 to an output port (the MAC streams,
 also at a minimum of 0). 52 lead to scan inputs.
 
 Flat timing
@@ -127,26 +142,36 @@ Flat timing
      - 237.4 / 5.6
      - 615.6 / 22.5
      - 764.9 / 5.6
+   * - flat-8
+     - gds-8
+     - 33.3 / 22.5
+     - 240.5 / 5.6
+     - 615.3 / 22.5
+     - 768.6 / 5.6
 
-On flat-7 the worst hold in each lane is 5.6 ps at FF, the same as the lane's
+On flat-8 the worst hold in each lane is 5.6 ps at FF, the same as the lane's
 own layout report, and 6.8 ps in the editor. The ring clock's worst hold is
-10.7 ps, and the paths between the ring nodes and the partitions' register
-ports have at least 41 ps of hold at FF.
+10.1 ps, and the paths between the ring nodes and the partitions' register
+ports have at least 47 ps of hold at FF.
+
+The budgets were derived before gds-8, and on gds-8 two input groups arrive
+earlier than their budget: lane 2's descriptors at -1.7 ps against 5 ps, and
+the editor's channel 3 stream at 93.8 ps against 100 ps. Hold is met there,
+since the top's hold repair reads each partition's timing view, whose hold
+requirement at the pin comes from the partition's own path. The budgets are
+not derived again on gds-8.
 
 Pins against the top's routes
 -----------------------------
 
-On gds-7 the 6,974 top nets that end at partition pins are routed at 1.11
-times the half-perimeter of their pins (247,981 um against 223,621 um). The
-largest ratio of one interface is 1.36 (lane 2's cfg_wdata, 128 nets), and no
+On gds-8 the 6,974 top nets that end at partition pins are routed at 1.12
+times the half-perimeter of their pins (251,767 um against 225,688 um). The
+largest ratio of one interface is 1.48 (lane 2's cfg_rdata, 128 nets), and no
 pin group detours round its partition. Pin layers: lanes M4 (east) and M5
 (spine edge), editor M4 and M6 (west) and M4 (east); the top routes to M7.
 
 Open
 ----
 
-The editor's registers are clocked 26.6 ps after the top's own at SS, over the
-25 ps bound of the final stage's clock check (signoff/pending). The delay
-chains at the partition clock pins are chosen on global routes, where the
-editor was predicted at 12.8 ps. Flat timing is met on that layout. The ring
-clock's largest slew is 59.4 ps at SS, against 60 ps at typical.
+The ring clock's largest slew was 59.4 ps at SS on gds-7 and is 53.1 ps on
+gds-8, against 60 ps at typical.

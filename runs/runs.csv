@@ -67,3 +67,5 @@ lpe_editor,gds-5,final,148.8,0.0,0.1,0,0,6200.0,49.3,38652
 lpe_editor-final,gds-4,final,116.8,0.0,7.9,0,0,6529.8,51.9,40570
 bootes_lpe,gds-7,final,91.1,0.0,8.3,0,0,6347.1,81.9,49040
 bootes_lpe,flat-7,flat timing,74.7,0.0,5.6,,,,,
+bootes_lpe,gds-8,final,33.6,0.0,3.9,0,0,6284.6,81.8,48140
+bootes_lpe,flat-8,flat timing,33.3,0.0,5.6,,,,,
