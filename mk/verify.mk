@@ -3,7 +3,7 @@ include tools/verify.mk
 .PHONY: reset-check equiv scan-shift verify-faults
 reset-check: $(addprefix reset-check-,$(LEVELS))
 equiv: $(foreach level,$(LEVELS),equiv-$(level)-synth equiv-$(level)-place)
-scan-shift: $(addprefix scan-shift-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(LEVELS)) $(addprefix scan-shift-final-,$(LEVELS))
 verify-faults: reset-check-fault equiv-fault scan-shift-fault scan-shift-cases
 
 VERIFY = $(BUILD)/verify
@@ -27,6 +27,8 @@ place_netlist = $(VERIFY)/$(1)/place.v
 stage_netlists = $(call $(2)_netlist,$(1)) $(foreach box,$($(1)_blackboxes),$(call $(2)_netlist,$(box)))
 stage_done = $(BUILD)/$(1)/$(2).done $(foreach box,$($(1)_blackboxes),$(BUILD)/$(box)/$(2).done)
 scan_report = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/scan_chains.txt
+final_netlist = $(BUILD)/$(1)/final.v
+final_scan_report = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/scan_chains_cts.txt
 
 # port lists and the specification's minimum reset lengths
 reset_source_lpe_lane = rtl/lane/lpe_lane.sv
@@ -77,7 +79,7 @@ endef
 define scan_shift
 mkdir -p $(5) && \
 python3 scripts/scan_shift/scan_chains.py --netlist $(2) --top $(1) \
-	$(foreach box,$($(1)_blackboxes),--partition $(box)=$(call place_netlist,$(box))) \
+	$(foreach box,$($(1)_blackboxes),--partition $(box)=$(call $(or $(7),place)_netlist,$(box))) \
 	$(if $(wildcard $(4)),--report $(4)) $(6) --out $(5) && \
 printf '%s\n' $(sim_cells) $(MACRO_MODELS) $(2) $(3) scripts/scan_shift/scan_chain_check.sv \
 	scripts/scan_shift/scan_shift_tb.sv > $(5)/files.f && \
@@ -111,6 +113,11 @@ equiv-$(1)-place: $(VERIFY)/$(1)/place.v | $(VERIFY_REAL)/equiv/$(1)_place/in
 
 scan-shift-$(1): $(VERIFY)/$(1)/place.v $$(foreach box,$$($(1)_blackboxes),$(VERIFY)/$$(box)/place.v) $(SIM_CELLS)/done
 	@$$(call scan_shift,$(1),$(VERIFY)/$(1)/place.v,$$(foreach box,$$($(1)_blackboxes),$$(call place_netlist,$$(box))),$$(call scan_report,$(1)),$(VERIFY)/scan/$(1))
+
+# the routed netlists, whose chains were stitched again on the tree's leaves
+.PHONY: scan-shift-final-$(1)
+scan-shift-final-$(1): $(BUILD)/$(1)/gds.done $$(foreach box,$$($(1)_blackboxes),$(BUILD)/$$(box)/gds.done) $(SIM_CELLS)/done
+	@$$(call scan_shift,$(1),$$(call final_netlist,$(1)),$$(foreach box,$$($(1)_blackboxes),$$(call final_netlist,$$(box))),$$(call final_scan_report,$(1)),$(VERIFY)/scan_final/$(1),,final)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call verify_rules,$(level))))

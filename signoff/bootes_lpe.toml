@@ -1,5 +1,7 @@
 include = ["signoff/bootes_lpe.limits.toml", "signoff/bootes_lpe.feed.toml"]
 design = "designs/bootes_lpe.json"
+# the top with its partitions takes longer than one level in every tool
+patience = 3
 
 [files]
 synth = "build/bootes_lpe/synth/bootes_lpe.v"

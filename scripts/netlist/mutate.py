@@ -74,7 +74,7 @@ def cut_scan(text, report, chain, position):
         if header:
             current = int(header.group(1))
         elif current == chain and line.strip():
-            flops.append(line.strip().replace("\\", ""))
+            flops.append(line.split()[0].replace("\\", ""))
     if position >= len(flops):
         fail(f"chain {chain} has {len(flops)} flops")
     instance = flops[position]

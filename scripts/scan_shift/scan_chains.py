@@ -212,6 +212,7 @@ def trace(module, partitions):
         inversions = 0
         clock = None
         visited = set()
+        own = 0
         while True:
             links = next_links(module, net, partitions)
             if len(links) != 1:
@@ -221,12 +222,13 @@ def trace(module, partitions):
             inversions += path_inversions
             if kind == "port":
                 chains.append({"scan_in": scan_in, "scan_out": place, "length": length,
-                               "inversions": inversions, "clock": clock, "flops": flops})
+                               "inversions": inversions, "clock": clock, "flops": flops, "own": own})
                 break
             if kind == "flop":
                 if place in visited:
                     fail(f"chain from {scan_in} comes back to {place}")
                 visited.add(place)
+                own += 1
                 pins = module.pins_of[place]
                 if clock is None:
                     clock = clock_port(module, pins["CLK"])
@@ -252,13 +254,14 @@ def read_report(path):
     chains = {}
     current = None
     for line in pathlib.Path(path).read_text().splitlines():
-        header = re.match(r"chain (\d+) (\S+) (\S+) clock (\S+) length (\d+) inversions (\d+)", line)
+        header = re.match(r"chain (\d+) (\S+) (\S+) clock (\S+) length (\d+) (?:groups \d+ )?inversions (\d+)", line)
         if header:
             current = {"scan_in": header.group(2), "scan_out": header.group(3), "clock": header.group(4),
                        "length": int(header.group(5)), "inversions": int(header.group(6)), "flops": []}
             chains[current["scan_in"]] = current
         elif current is not None and line.strip():
-            current["flops"].append(line.strip().replace("\\", ""))
+            # a flop's name, then the clock net that grouped it
+            current["flops"].append(line.split()[0].replace("\\", ""))
     return chains
 
 
@@ -266,6 +269,9 @@ def compare(chains, report):
     problems = []
     for chain in chains:
         listed = report.get(chain["scan_in"])
+        if listed is None and chain["own"] == 0:
+            # a chain of the top that only passes through one partition's chain
+            continue
         if listed is None:
             problems.append(f"{chain['scan_in']} is not in the stitch report")
             continue
