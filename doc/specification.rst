@@ -765,6 +765,10 @@ um (702.2 um2) and ``fakeram_256x128`` is 16.72 x 84 um (1,404.5 um2). Both
 have their signal pins on one long edge on M4. The lane's seven macros take
 7,022 um2.
 
+The base RTL was frozen at commit 15742b8. The outlines, the die and the
+pins below were fixed with it, and a later RTL change needs a reason from a
+report, a review or a failing test.
+
 Each outline keeps a margin of 1.08 um (four rows) between its edge and its
 core. The outlines were sized at RTL freeze from the final revision, laid out
 and routed with the base scripts in candidate outlines. The lane keeps the
