@@ -797,7 +797,7 @@ runs lower by the final revision's cells.
    * - editor
      - 69.768 x 190.08
      - 13,261.5
-     - 12,908
+     - 12,705
      - 51.9%
      - 49.3%
      - lpe_editor-final gds-4, lpe_editor gds-5
