@@ -63,7 +63,7 @@ the old core as well.
      - 47,361 / 38,652
      - 12,825 / 4,153
      - 6,922.9 / 6,200.0
-     - 51.7% / 49.3% (47.2%)
+     - 51.7% / 49.3% (46.4%)
 
 The lane kept 1,609 hold buffers. Of the scan links, those between leaf groups
 remain, and the lane's SRAM inputs need about 50 ps of hold at every corner.
