@@ -90,11 +90,12 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous pins, each synchronized by lpe_reset_sync on every clock that it resets"
 
+# the editor's counters are 16 bits wide, and the upper half of its read data is 0
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take scan data, so the reset pins are not sampled"
+scheme = "static"
+from = ["u_editor.cfg_rdata"]
+to = ["u_ring_editor.u_access.data_q"]
+reason = "cfg_rdata[31:16] of the editor are tied to 0, since its counters are 16 bits wide, so its timing view gives them no clock; the ring node loads them after the synchronized request as the other bits"
 
 # ring node handshakes
 [[crossing]]
