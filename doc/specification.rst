@@ -767,7 +767,11 @@ have their signal pins on one long edge on M4. The lane's seven macros take
 
 The base RTL was frozen at commit 15742b8. The outlines, the die and the
 pins below were fixed with it, and a later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. The one change since is in the lane
+header's length assertion, which now waits for a reset that it has seen. The
+top's gate-level runs start the partitions' RTL from a random or all-ones
+state, and the assertion fired there before the first reset reached the lane.
+The synthesized lane netlist is the same as before the change.
 
 Each outline keeps a margin of 1.08 um (four rows) between its edge and its
 core. The outlines were sized at RTL freeze from the final revision, laid out

@@ -206,8 +206,19 @@ module lpe_lane_header
     end
   end
 
+  // The check waits for a reset that it has seen: from a random power-up state
+  // the header registers hold any value until the first reset reaches the lane.
+  // Nothing but the assertion reads reset_seen_q, so synthesis drops it.
+  logic reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && header_valid_q) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen_q && header_valid_q) begin
       assert (hdr_len <= 6'(HDR_MAX_BYTES))
         else $error("lpe_lane_header: header longer than HDR_MAX_BYTES");
     end
