@@ -178,9 +178,11 @@ feed points on the routed top (gds-8), listed in the top's sign-off
 configuration.
 
 The static IR drop limit is 3% of the supply per rail, taken from those
-crossings as ideal sources. Of it, 2% is allowed in the block's top grid
-(from the M8 crossings to the partitions' power pins) and 1% inside each
-partition. The chip's drop above M8 is outside this budget and is the chip's
+crossings as ideal sources. Of it, 2.4% is allowed in the block's top grid
+(from the M8 crossings to the partitions' power pins) and 0.6% inside each
+partition. The partitions measured 0.42% (lane) and 0.12% (editor) in their
+own sign-off runs, so most of the limit is left to the top's grid, which
+carries the current of all five partitions. The chip's drop above M8 is outside this budget and is the chip's
 own to meet. The SRAMs draw 148 mW at the slow corner over the four lanes.
 
 

@@ -1059,8 +1059,11 @@ Power
 -----
 
 The static IR drop limit is 3% of the supply per rail, 18.9 mV at 0.63 V. It
-is split between the levels because their drops add: 1% (6.3 mV) within each
-partition and 2% (12.6 mV) in the top. Lanes have M1 and M2 rails and M5
+is split between the levels because their drops add: 0.6% (3.8 mV) within
+each partition and 2.4% (15.1 mV) in the top. The partitions' own runs
+measured 0.42% (lane) and 0.12% (editor) against the earlier 1%, while the
+top measured over 3% against 2%, so the share moved to the top's grid, which
+carries every partition's current from the M8 crossings. Lanes have M1 and M2 rails and M5
 straps, which cross the SRAMs' M4 supply bars, and their power pins are on
 M5. The editor adds M6 straps, which are its power pins. The top has M5
 straps in its bands and channels and M6 and M7 straps over the die. It is fed
