@@ -260,7 +260,8 @@ gds-bootes_lpe: $(BUILD)/bootes_lpe/gds.done
 final-bootes_lpe: $(BUILD)/bootes_lpe/final.done
 
 top_views = $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/views/$(level),.lef _slow.lib _fast.lib))
-top_cts_scripts = $(addprefix flow/scripts/top_,cts_pre.tcl cts_post.tcl clock_balance.tcl clock_latency.tcl report_func.tcl) \
+top_cts_scripts = $(addprefix flow/scripts/top_,cts_pre.tcl cts_post.tcl clock_balance.tcl clock_latency.tcl report_func.tcl \
+	partition_budgets.tcl) constraints/partition_budgets.tcl $(foreach level,$(PARTITIONS),constraints/$(level)/ports.sdc) \
 	flow/scripts/report_layout.tcl flow/bootes_lpe/layout.mk tools/clock_tree.tcl tools/repair_settings.tcl \
 	tools/clock_retune.tcl scripts/clock_report.tcl
 top_route_scripts = $(route_scripts) flow/scripts/top_report_func.tcl flow/bootes_lpe/layout.mk

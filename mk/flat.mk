@@ -17,7 +17,8 @@ flat_parasitics = - $(BUILD)/bootes_lpe/final.spef \
 	$(foreach level,$(PARTITIONS),$(foreach instance,$(flat_instances_$(level)),$(instance) $(BUILD)/views/$(level).spef))
 flat_block_sdc = $(foreach level,$(PARTITIONS),constraints/$(level)/clocks.sdc)
 flat_inputs = $(BUILD)/bootes_lpe/final.done $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.done) \
-	scripts/flat_timing.tcl signoff/bootes_lpe.toml $(flat_block_sdc)
+	scripts/flat_timing.tcl signoff/bootes_lpe.toml $(flat_block_sdc) constraints/partition_budgets.tcl \
+	$(foreach level,$(PARTITIONS),constraints/$(level)/ports.sdc)
 
 # A mode's constraint files are those that the top's sign-off configuration lists
 # for it, in its order. A mode missing there gives no files, and the run fails.

@@ -253,14 +253,8 @@ proc common_pessimism {first second edge} {
   expr {[get_property $shared arrival_max_$transition] - [get_property $shared arrival_min_$transition]}
 }
 
-# input groups of each partition
-set lane_groups {desc desc_* hdr_ready hdr_ready cfg cfg_* rst_n rst_n scan_en scan_en scan_in scan_in*}
-set editor_groups {}
-foreach channel {0 1 2 3} {
-  lappend editor_groups hdr$channel hdr${channel}_* pb$channel pb${channel}_* mac${channel}_ready mac${channel}_ready
-}
-lappend editor_groups cfg cfg_* rst_n rst_n scan_en scan_en scan_in scan_in*
-set input_groups [dict create lpe_lane $lane_groups lpe_editor $editor_groups]
+# input groups of each partition, with the minimum arrival that it was closed with
+source [file join [file dirname [file normalize [info script]]] .. constraints partition_budgets.tcl]
 
 # Hold budgets of the partitions' inputs are taken at the fast corner. The mean
 # skips macros and clock gates, as the constraints' reference pin does.
@@ -288,9 +282,11 @@ if {$::env(FLAT_CORNER) eq "fast"} {
   puts $out "  common       late less early arrival at the last clock pin that register shares with the partition"
   puts $out "  min_delay = clk_to_q + wire - offset, and min_delay + common leaves out the derates on the shared"
   puts $out "  clock path. A pin driven from a top port keeps a budget of 0."
+  puts $out "  budget       the minimum arrival that the partition was closed with (constraints/partition_budgets.tcl)"
+  puts $out "  margin       min_delay + common - budget, which must not be negative"
   foreach instance $instances {
     set module [get_property [get_cells $instance] ref_name]
-    if {![dict exists $clock_late $instance] || ![dict exists $input_groups $module]} {
+    if {![dict exists $clock_late $instance] || [catch {partition_input_budgets $module} groups]} {
       lappend problems "no registers or no input groups for $instance ($module)"
       continue
     }
@@ -300,11 +296,11 @@ if {$::env(FLAT_CORNER) eq "fast"} {
     set partition_clock_path [lreverse [$clock_entry pins]]
     puts $out ""
     puts $out [format "%s %s mean_clock %.1f over %d registers" $instance $module $mean [llength $latencies]]
-    puts $out [format "%-8s %-10s %5s %9s %8s %6s %6s %10s %6s  %s" instance group pins min_delay clk_to_q wire offset \
-      max_offset common "pin and driver"]
+    puts $out [format "%-8s %-10s %5s %9s %8s %6s %6s %10s %6s %6s %6s  %s" instance group pins min_delay clk_to_q wire \
+      offset max_offset common budget margin "pin and driver"]
 
     set covered {}
-    foreach {group pattern} [dict get $input_groups $module] {
+    foreach {group pattern budget} $groups {
       set pins [get_pins -quiet -filter "direction == input" $instance/$pattern]
       if {![llength $pins]} {
         lappend problems "$instance has no inputs $pattern"
@@ -370,9 +366,15 @@ if {$::env(FLAT_CORNER) eq "fast"} {
       } else {
         set clock_to_output "-"
       }
-      puts $out [format "%-8s %-10s %5d %9.1f %8s %6.1f %6.1f %10.1f %6s  %s" $instance $group [llength $pins] \
-        [expr {[dict get $earliest arrival] - $mean}] $clock_to_output [dict get $earliest wire] \
-        [dict get $earliest offset] $widest $common [dict get $earliest pin]]
+      set min_delay [expr {[dict get $earliest arrival] - $mean}]
+      set margin [expr {$min_delay + ($common eq "-" ? 0.0 : $common) - $budget}]
+      puts $out [format "%-8s %-10s %5d %9.1f %8s %6.1f %6.1f %10.1f %6s %6s %6.1f  %s" $instance $group [llength $pins] \
+        $min_delay $clock_to_output [dict get $earliest wire] [dict get $earliest offset] $widest $common $budget \
+        $margin [dict get $earliest pin]]
+      if {$margin < 0.0} {
+        lappend problems [format "%s %s arrives %.1f ps before its budget of %s ps (%s)" $instance $group [expr {-$margin}] \
+          $budget [dict get $earliest pin]]
+      }
       set indent [string repeat " " 78]
       puts $out $indent[dict get $earliest element]
       if {[llength $constants]} {

@@ -103,6 +103,11 @@ foreach inst [lmap cell [get_cells -filter is_macro] {get_full_name $cell}] {
     $inst [llength $delays] $before $offset]
 }
 
+# partition inputs to their budgets at FF, under the late derate of clocks.sdc
+source $::env(PROJECT_FLOW)/scripts/top_partition_budgets.tcl
+set held [hold_partition_budgets fast $::env(FAST_LIB_FILES) 1.05]
+utl::info FLW 974 "$held partition inputs held to their budgets"
+
 # Some 4,000 west band ends need about 50 ps of hold at FF, since their inputs may
 # arrive with the registers' mean clock. The kit's delay cells, which the flow bars
 # with every other *xp* cell, give that in fewer cells than buffers do.
