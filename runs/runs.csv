@@ -69,3 +69,5 @@ bootes_lpe,gds-7,final,91.1,0.0,8.3,0,0,6347.1,81.9,49040
 bootes_lpe,flat-7,flat timing,74.7,0.0,5.6,,,,,
 bootes_lpe,gds-8,final,33.6,0.0,3.9,0,0,6284.6,81.8,48140
 bootes_lpe,flat-8,flat timing,33.3,0.0,5.6,,,,,
+bootes_lpe,gds-9,final,40.6,0.0,9.6,0,0,6332.6,81.9,49131
+bootes_lpe,flat-9,flat timing,22.5,0.0,5.6,,,,,

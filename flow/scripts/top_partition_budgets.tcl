@@ -32,6 +32,24 @@ proc hold_requirements {pins corner} {
   return $result
 }
 
+# the view's max_clock_tree_path arc of a clock pin at a given slew
+proc latest_latency {lib_file pin_name slew} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin_name\")" $text]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start $end]
+  set at [string first "timing_type : max_clock_tree_path" $body]
+  if {$at < 0} {
+    utl::error FLW 980 "$lib_file states no max_clock_tree_path for $pin_name"
+  }
+  regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} [string range $body $at end] -> template table
+  set template_at [string first "lu_table_template($template)" $text]
+  regexp {index_1\("([^"]*)"\)} [string range $text $template_at [expr {$template_at + 400}]] -> index
+  interpolate [split $index ,] [split $table ,] $slew
+}
+
 proc late_latency {pin clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
@@ -50,11 +68,12 @@ proc hold_partition_budgets {corner lib_files late_derate} {
       continue
     }
     # The budget counts from the partition's mean register clock, late, as flat timing
-    # takes it: the late arrival at its clock pin and the view's midway tree latency
-    # under the constraints' late derate.
+    # takes it. The view's midway tree latency under the late derate ran 9 to 13 ps
+    # under that mean on the first top built so (editor pb1 missed by 16.8 ps), so
+    # the latest register's latency stands in for the mean.
     set clock_pin [get_pins $inst/core_clk]
     set reference [expr {[late_latency $clock_pin core_clk $corner] \
-      + $late_derate * [internal_latency $lib core_clk [get_property $clock_pin slew_max]]}]
+      + $late_derate * [latest_latency $lib core_clk [get_property $clock_pin slew_max]]}]
     foreach {group pattern budget} [partition_input_budgets $module] {
       set count 0
       set largest 0.0
