@@ -23,7 +23,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(PROJECT_FLOW)/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_FLOW)/lpe_lane/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_FLOW)/lpe_lane/north_margin.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW)/lpe_lane/post_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -13,5 +13,8 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 
 # the M5 straps run on over the SRAMs and meet their M4 supply bars
+# Where a strap covers only the end of a bar, the wide via does not fit and the
+# fallback VIA45 array ends 33 nm from the wire on the SRAM's pin in the same
+# row, under the deck's 40 nm (M4.S.2). Such crossings are left without a via.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.*} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -dont_use_vias {^VIA45$}
