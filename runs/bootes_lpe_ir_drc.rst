@@ -78,6 +78,28 @@ generator draws where the lane's M5 straps cross the SRAMs' M4 supply bars.
      - pass
      - slack, electrical, routing, grid, power and IR (0.31%) pass
 
-The lane's own draws pass on gds-4 as well, so the lane's drc alone did not
-show the markers that the top's draw found inside the lanes. The top's drc has
-not been run on a merge with the fixed lane.
+Every top marker maps onto a shape of ``build/lpe_lane/final.gds`` (lanes 0
+to 3 held 1,096, 572, 716 and 422 of the M4.W.3 markers), and none onto the
+top's own wires, the merge or an abstract. The lane's own draws pass on gds-4
+as well, since the lane's windows also draw the SRAMs' supply bars from their
+abstract, which cover the via pads; a lane run cannot show M4.W.3 with any
+seed. The deck's two rules, run flat over the whole GDS with no SRAM shapes,
+show what the top sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - M4.W.3 before / after
+     - M4.S.2 before / after
+   * - lane
+     - 7,790 / 0
+     - 18 / 0
+   * - top, with the rebuilt lane in place of the old one
+     - 31,160 / 0
+     - 72 / 0
+
+The rebuilt lane is a new layout, not the old one with new vias: setup +54.2
+ps at SS, hold +7.0 ps at FF, hold buffers 1,609 to 1,041, cells 17,175 to
+16,728. The top's drc check has not been run on a merge with it, and the lane
+has had no whole run on it.
