@@ -3,44 +3,75 @@ Top IR drop and drc after gds-8
 
 The top's whole run on gds-8 failed its static IR drop and, in a drc-only run
 over 250 of the die's 1,250 windows, two M4 rule classes. Both fixes were
-built and checked in layouts beside the main build, from the main build's
-partitions and top. The main build has not yet been laid out with them, and
-the top has had no whole run on them.
+built and checked in layouts beside the main build. The drc fix is in the
+scripts; the IR fix is not, for the reason below. The top has had no whole
+run since gds-8.
 
 IR drop
 -------
 
-The check feeds the top at the crossings of the chip's M8 straps with the
-top's M7 straps. M7 is the only vertical supply layer over the lanes, and at an
-8.64 um pitch each lane's current met few crossings of its net near the lane's
-centre row, where the drop was worst. With M7 at a 2.88 um pitch
-(``flow/bootes_lpe/pdn.tcl``), and the feed points generated again from the
-routed straps (``make feed-points``), the worst points moved off the lanes.
+The check draws each lane's whole power at one node on the lane's centre row,
+tied to the middle of all 44 of the lane's M5 pin straps. The network that
+the check solves was written out and solved again here, which matched the
+check within 5 uV and splits the drop by step (mV on the worst lane, averaged
+by current at each level):
 
 .. list-table::
    :header-rows: 1
 
-   * - Layout
-     - M7 pitch
-     - Feed points (VDD / VSS)
-     - VDD drop
-     - VSS drop
-   * - gds-8 (whole run)
-     - 8.64 um
-     - 344 / 348
-     - 3.18%
-     - 3.53%
-   * - side build of the top, ``--only ir``
-     - 2.88 um
-     - about three times as many
-     - 0.38%
-     - 0.44%
+   * - Rail, M7 pitch
+     - M7 straps
+     - M7 to M6 vias
+     - M6 straps
+     - M6 to lane M5 vias
+     - lane M5 pin straps
+     - Total
+   * - VDD, 8.64 um (gds-8)
+     - 8.46
+     - 1.11
+     - 1.28
+     - 0.17
+     - 9.00
+     - 20.01 (3.18%)
+   * - VDD, 2.88 um
+     - 5.28
+     - 0.75
+     - 0.58
+     - 0.31
+     - 3.55
+     - 10.48 (1.66%)
+   * - VSS, 8.64 um (gds-8)
+     - 9.39
+     - 0.96
+     - 1.10
+     - 0.15
+     - 10.59
+     - 22.19 (3.53%)
+   * - VSS, 2.88 um
+     - 5.68
+     - 0.63
+     - 0.52
+     - 0.27
+     - 5.16
+     - 12.27 (1.95%)
 
-The worst point of the side build is a clock buffer of the top
-(``clkbuf_9_2__f_core_clk_spine22952`` at 217.3, 186.0). Slack, electrical
-and routing passed on that build in a run of their own. The drop per step of
-the path (M7, M7 to M6 vias, M6, M6 to the lanes' M5, inside the lane) was not
-broken down in this record, and why VSS is worse than VDD is not stated here.
+The drop accrues in the vertical run from the chip's M8 rows to the lane's
+centre row, on the top's M7 and the lane's M5 pin straps in parallel (about
+85% before the fix). VSS is worse because the VSS rows lie at y = 40 + 40k um:
+the south lanes' centre row (y 54.81) is 14.8 um from the nearest VSS row,
+while the north lanes' centre row is 12.5 um from the nearest VDD row. A pitch
+of 4.32 um gave 2.16% and 2.46%, over the limit on VSS.
+
+The 2.88 um figures come from a top rebuilt beside the main build
+(``--only ir`` with the partitions' powers from their own runs: 61.18 mW per
+lane, 12.36 mW for the editor; a first run without them read 0.38% and 0.44%
+and is not valid). Global routing had no overflow, and slack, electrical,
+routing and clocks passed on it. But its placement moved, and the lanes came
+out 31 ps early against the top's registers, over the flow's 25 ps bound at
+the final stage, and the flow's own hold report missed by 13.4 ps at 326
+endpoints (16,474 hold buffers against 11,531). The change was taken back out
+of the scripts; the IR miss stays open until the clock balance is retuned for
+the denser grid.
 
 drc
 ---
